@@ -1,0 +1,20 @@
+# dsplane build
+
+LANES ?= 16
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "make test      testbench runs and own checks (what CI runs)"
+	@echo "make model     model checks of the metadata protocol and pipeline"
+	@echo "make place     synthesis, floorplan and placement"
+	@echo "make signoff   the whole block to GDS, then sign-off"
+
+-include tools/tools.mk
+-include mk/model.mk
+-include mk/sim.mk
+-include mk/checks.mk
+-include mk/flow.mk

@@ -1,0 +1,38 @@
+package dsplane_pkg;
+
+  // sizes
+  localparam int TILE_W = 24;
+  localparam int INDEX_W = 8;
+  localparam int TAG_W = TILE_W - INDEX_W;
+  localparam int BEAT_W = 512;
+  localparam int BE_W = BEAT_W / 8;
+  localparam int ADDR_W = 34;
+  localparam int RECORD_W = 128;
+  localparam int INFLIGHT = 16;
+  localparam int SLOTS = 32;
+
+  // pk_cmd_op
+  localparam logic OP_SPLIT = 1'b0;
+  localparam logic OP_MERGE = 1'b1;
+
+  // pl_cmd_op
+  localparam logic [2:0] PL_DEPTH_WRITE = 3'd0;
+  localparam logic [2:0] PL_STENCIL_WRITE = 3'd1;
+  localparam logic [2:0] PL_META_WRITE = 3'd2;
+  localparam logic [2:0] PL_DEPTH_READ = 3'd3;
+  localparam logic [2:0] PL_STENCIL_READ = 3'd4;
+  localparam logic [2:0] PL_META_READ = 3'd5;
+
+  // stencil states
+  localparam logic [1:0] ST_CLEAR = 2'd0;
+  localparam logic [1:0] ST_COMPRESSED = 2'd1;
+  localparam logic [1:0] ST_RAW = 2'd2;
+
+  // FORMAT[0]
+  localparam logic FMT_D24S8 = 1'b0;
+  localparam logic FMT_S8D24 = 1'b1;
+
+  // most exceptions that a compressed line holds
+  localparam int MAX_EXCEPTIONS = 55;
+
+endpackage
