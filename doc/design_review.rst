@@ -1,0 +1,143 @@
+dsplane design review
+=====================
+
+The plan was reviewed before any design work, by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through it
+and recomputed its budgets. The review found 13 faults, seven serious and six minor.
+Each has been fixed in the `specification <spec.rst>`__ and the
+`interface specification <interface.rst>`__, and each is covered by a testbench run or a
+run of the flow. A cover marked planned does not exist yet. Later changes to the
+architecture are reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Tiles 0x000105 and 0x000205 were accepted in consecutive cycles and both passed
+       the hazard check, because only a miss took an in-flight entry and a miss is known
+       two cycles after the check. Both wrote back the same dirty victim and both filled
+       index 0x05, so one record was lost. In the same way, a merge of a tile one cycle
+       after its split read the old record and, since merge reads outrank split writes,
+       returned the tile as it was before the split.
+     - serious
+     - Every tile that passes the check takes an entry in that cycle, hit or miss. A
+       split's entry retires after its commit and its last accepted write, a merge's
+       after its last accepted read.
+     - ``+test=directed``: split then merge of one tile in consecutive cycles, the
+       reverse with ``pk_out`` held off, two tiles of one index with a dirty victim.
+       The pipeline model check (``make model``). Planned.
+   * - 2
+     - Surface A left tile 5 valid and dirty, and software then set surface B's bases. A
+       merge of B's tile 5 hit A's record, and a later miss at index 5 wrote A's record
+       over B's. Flushing first did not help, because clean entries stayed valid.
+     - serious
+     - A flush, and any write of the format or a base, writes back every dirty entry
+       under the old values and clears every valid bit before the write is applied.
+     - ``+test=directed``: a surface switch with dirty entries, checking both surfaces'
+       memory and the merges that follow. Planned.
+   * - 3
+     - A register write waited for an empty pipeline before it held commands off. At one
+       split every 4 cycles two or three tiles are always in flight, so ``reg_ack``
+       never rose.
+     - serious
+     - The write holds new commands off first, then drains, then applies the value and
+       acknowledges.
+     - ``+test=directed``: a register write and a flush during sustained traffic in both
+       directions, with a bound on the time to acknowledge. Planned.
+   * - 4
+     - ``reg_rst_n`` during a long flush cleared the register side, which then requested
+       a ``DEPTH_BASE`` write. The flush's acknowledge was taken for the new write, which
+       was acknowledged but never applied. A core reset just after the acknowledge rose
+       cut it to a pulse that ``reg_clk`` could miss.
+     - serious
+     - The core copies address and data when the synchronized request arrives. After
+       its reset the register side raises no request until the synchronized acknowledge
+       and core-busy flag are both low. A core that sees the request fall first
+       acknowledges nothing, and a cut-short write is repeated, which is safe because
+       writes are idempotent. Each reset's minimum length covers the other domain's
+       synchronizer.
+     - ``+test=reset_reg`` and ``+test=reset_both``: each reset in each cycle of a
+       handshake and during a flush, and a request in the first cycle after each reset.
+       Planned.
+   * - 5
+     - ``rst_n`` fell after two of a split's four beats had been accepted, and the last
+       two were then taken as the start of the next tile. A write command whose data
+       was still held off, and read returns held off during the reset, were later paired
+       with the wrong commands.
+     - serious
+     - ``rst_n`` resets the whole core domain, the L2 slice's side of the west channels
+       included, and both sides drop partial transfers and outstanding reads. The
+       integration notes state the rule, and the bench's L2 model follows it.
+     - ``+test=reset_core`` and ``+test=reset_both``: a core reset in mid-tile in each
+       direction and a transfer in the first cycle after it. Planned.
+   * - 6
+     - The rate was stated on a metadata hit only. A split pass over a 1920x1080 surface
+       misses on every tile, and fills and write-backs took beats of data ports that a
+       tile already fills at 16 lanes. A split with exceptions and a dirty victim needed
+       6 commands and 5 ``pl_out`` beats in its 4 cycles.
+     - serious
+     - Records travel in the plane command (writes) and on a new plane response channel
+       (fills), so the data ports carry only plane beats. The rate is required with
+       every tile missing and every victim dirty.
+     - ``+test=workload``: the throughput figures against the specification's goals.
+       Planned.
+   * - 7
+     - At about 122 by 244 um, columns of banks along the east edge needed four columns
+       and four 10 um channels (82 um) beside a 41 um west band, more than the width.
+       Wires to the eastern banks crossed the western ones on M6 alone, at 55 to 79% of
+       its tracks.
+     - serious
+     - The split banks form one row along the north edge and the merge banks one along
+       the south edge, each bank with a 5 um pin channel on its west side. The tables
+       stand at mid-height on the east edge.
+     - The floorplan check (``scripts/check_floorplan.py``), and the congestion map and
+       layout picture of the first placement in ``runs/``. Planned.
+   * - 8
+     - ``LANES`` from 9 to 15 cannot reach ``64/LANES``. At 12 lanes a beat takes 4/3
+       cycles and a tile 6 cycles against 5.33.
+     - minor
+     - ``LANES`` is 8 or 16.
+     - The bench passing at 16 lanes and at 8 (``make sim-lanes8``). Planned.
+   * - 9
+     - A merge of a tile with clear stencil issues three reads, so its four-row slot
+       never filled and the merge waited for ever.
+     - minor
+     - Read-out starts once every read that the merge issued has returned.
+     - ``+test=directed`` (merges of clear tiles) and ``+test=exceptions`` (0
+       exceptions). Planned.
+   * - 10
+     - ``pl_cmd_op`` and both byte enables came from datapath registers without reset,
+       so they were unknown after reset.
+     - minor
+     - Valid bits and control output registers are reset.
+     - The four-state simulation after reset. Planned.
+   * - 11
+     - The timing budgets were optimistic. With the RVT scan flop's 91 ps clock to
+       output, its 36 ps setup and 30 ps of skew, a register path has about 500 ps and a
+       macro output path about 370 ps before wire.
+     - minor
+     - The budgets were restated, and staging read data is registered beside each bank.
+     - The timing report of the first placement in ``runs/``. Planned.
+   * - 12
+     - ``LANES`` was to be set from a synthesis count against a placed target, while
+       taps, scan, the clock tree and hold buffers add 8 to 24%.
+     - minor
+     - Placed instances are counted without tap, filler and decap cells. ``LANES`` is set
+       from the synthesis count plus the expected growth and checked at the first
+       placement.
+     - The instance count of the first placement in ``runs/``. Planned.
+   * - 13
+     - The plane side had no tile command channel and took one command per line, so
+       both directions at 16 lanes needed 12 commands in 8 cycles. The ports came to
+       about 2,250 signals, where the requirements ask for about 2,400.
+     - minor
+     - One command per tile plane or record, with the record payload and the response
+       channel, for 2,508 signals. Both directions together still fill ``pl_cmd`` in the
+       worst case (8 commands in 8 cycles).
+     - ``+test=workload``: the mixed figure (``mixed_tile_cycles``). Planned.

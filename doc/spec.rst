@@ -1,0 +1,798 @@
+dsplane specification
+=====================
+
+The depth-stencil plane unit (``dsplane``) converts depth-stencil surfaces between the
+packed form that the rest of the GPU writes and the separate planes that the sampler
+reads. A split takes a packed D24S8 or S8D24 tile of 8 by 8 pixels and writes a depth
+plane of 24-bit values and a compressed stencil plane. A merge reads the planes back and
+returns the packed tile. The unit sits between the L2 slice and the rest of a memory
+partition. The GPU has 16 memory partitions with one instance in each.
+
+The block is implemented flat, as one level named ``dsplane``, on ASAP7 with the
+yield-approved cell list, at 1.40 GHz. Everything that can be seen at the ports is in
+`the interface specification <interface.rst>`__, which is the contract for the testbench
+and the reference model. The boundaries between the RTL units are in
+`the unit boundaries <units.rst>`__. This document is the plan behind both: how the
+block is built, how it is laid out and clocked, and how its sizes and margins were
+derived.
+
+Sizing
+------
+
+``LANES`` is the number of pixels that each repack crossbar handles in a cycle. It is a
+parameter of the top and is planned at 16. A packed beat holds 16 pixels, so ``LANES``
+must divide 16. Otherwise a beat takes a fractional number of cycles and the tile rate
+falls short of one tile every ``64/LANES`` cycles. At 12 lanes, for example, a beat takes
+4/3 cycles and a tile 6 cycles against the 5.33 that the rate asks for. Of the accepted
+range of 8 to 16, only 8 and 16 qualify. At 16 lanes each direction moves one beat a
+cycle and one tile every 4 cycles.
+
+The planned size is about 78,000 placed instances and 18 macros. Placed instances are
+the standard cells of the placed netlist without tap, filler and decap cells, which is
+also how the SLVT share is counted. Placement, scan, the clock tree and hold repair add
+about 8 to 24% to the synthesized cell count, so 78,000 placed instances correspond to
+roughly 63,000 to 72,000 cells out of synthesis. We take the count of the first
+synthesis at 16 lanes, add the expected growth and set ``LANES`` to the value that comes
+nearest the planned size. The first placement then checks the choice. If the design is
+still off at 16 lanes, the planned size is corrected here, and no logic is added or
+removed to reach it. The first synthesis count, the growth seen at the first placement
+and the resulting ``LANES`` are recorded in the runs table in ``runs/``.
+
+Other sizes are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Note
+   * - ``TILE_W``
+     - 24
+     - tile index bits
+   * - ``INDEX_W``, ``TAG_W``
+     - 8, 16
+     - metadata cache index and tag
+   * - ``SLOTS``
+     - 32
+     - staging tile slots per direction
+   * - ``INFLIGHT``
+     - 16
+     - tiles with metadata in flight
+   * - Scan chains
+     - 16
+     - one for each bit of ``scan_in``
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 714 ps (1.40 GHz)
+     - every unit except the register side of the register port
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - register side of the register port, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_mode``, ``scan_en``
+   * - ``func``
+     - each at its own period
+     - 0, 0
+   * - ``shift``
+     - both at 10 ns (100 MHz), each from its own port
+     - 1, 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - the whole core domain, the L2 slice's side of the west channels, the metadata
+       cache, ``FORMAT`` and the bases
+     - the register side
+   * - ``reg_rst_n``
+     - the register side's request and acknowledge state
+     - the core, its traffic and its register values
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in
+its own domain. Flops behind the synchronizer use the reset synchronously, because ASAP7
+has no scan flop with an asynchronous reset. Datapath registers have no reset. Every
+valid bit, pointer, counter, state machine and control output register has one, so no
+control output is unknown after reset. The minimum reset lengths, and what each port
+shows during and after a reset, are in the interface specification (Resets). The core
+reset's minimum covers three ``reg_clk`` cycles, which is what the register side's
+synchronizers need to see the acknowledge and the busy flag fall.
+
+The only clock crossing is the register port. The request enters ``clk`` through a
+two-flop synchronizer, and the core then copies the held address and data, which are
+stable by then. The acknowledge and a core-busy flag return to ``reg_clk`` through
+two-flop synchronizers. After its own reset the register side raises no request until
+both have been seen low, so a reset on either side can neither lose nor replay a write.
+Register writes are idempotent, so a request that a reset cut short is simply repeated.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+   * - Port registers
+     - ``dsplane``, ``dsp_skid``
+     - a skid buffer on every west input, a register on every west output
+   * - Split control
+     - ``dsp_split_ctrl``
+     - split tile sequencing, staging slots, beat counters, plane writes
+   * - Merge control
+     - ``dsp_merge_ctrl``
+     - merge tile sequencing, staging slots, plane reads
+   * - Split path
+     - ``dsp_split_xbar``, ``dsp_compactor``
+     - depth bytes to their plane offsets, stencil mask and exception packing
+   * - Merge path
+     - ``dsp_expander``, ``dsp_merge_xbar``
+     - stencil expansion, interleaving depth and stencil into packed pixels
+   * - Staging
+     - ``dsp_stage_ram``
+     - 128 rows of 512 bits per direction, read data registered beside the banks
+   * - Metadata controller
+     - ``dsp_meta_ctrl``, ``dsp_depth_table``, ``dsp_stencil_table``
+     - both tables, valid and dirty flops, in-flight table, hazard check, fill,
+       write-back, commit and flush
+   * - Plane command arbiter
+     - ``dsp_plane_arb``
+     - ``pl_cmd`` priority and its output register
+   * - Register port
+     - ``dsp_reg_port``
+     - the registers, the four-phase handshake and its crossing
+
+Split
+~~~~~
+
+A split command looks its tile up in the metadata tables as soon as it is accepted,
+because the stencil is recompressed against the tile's own clear value. Its four packed
+beats go into a staging slot, and they may arrive before the command. Once the lookup
+hits, the slot is read one beat every ``16/LANES`` cycles through the split crossbar and
+the compactor. The three depth lines leave first, then the stencil line unless the tile
+is clear. Both tables are then written in one cycle with the new state, mask, ``ZMIN``
+and ``ZMAX``, and the entry is marked dirty. The clear value never changes in a split.
+
+Merge
+~~~~~
+
+A merge command looks its tile up, reserves a merge staging slot and issues the depth
+read, and the stencil read unless the tile is clear. The returns land in the slot. Once
+every read that it issued has returned, the slot is read through the expander and the
+merge crossbar onto ``pk_out``. A read is issued only when its return has room
+reserved, so ``pl_in_ready`` and ``pl_rsp_ready`` never fall for a full buffer. A merge
+changes no metadata and never commits.
+
+Metadata cache
+~~~~~~~~~~~~~~
+
+The two tables are direct-mapped on ``T[7:0]`` with tag ``T[23:8]``. Valid and dirty
+bits live in flops, so a reset or a flush clears the cache at once. Each table has a
+single read-write port, and in each cycle both tables are either read together for a
+lookup or written together for a commit or a fill. Writing both in one cycle keeps the
+two halves of a record in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lookup step
+   * - 0
+     - hazard check, in-flight entry taken, both tables read
+   * - 1
+     - macro outputs registered beside the tables
+   * - 2
+     - tag compare
+   * - 3
+     - hit or miss acted on
+
+A miss writes the victim back with a ``META_WRITE`` if it is dirty, then issues a
+``META_READ`` for the tile under the tile's own in-flight entry. The returned record is
+installed clean, and the tile proceeds as on a hit.
+
+Hazard check
+~~~~~~~~~~~~
+
+A tile is checked in the cycle in which it is accepted for lookup. Its ``T[7:0]`` is
+compared with all 16 in-flight entries, and a match holds it, and every command behind
+it, until that entry retires. Every tile that passes takes an entry in the same cycle,
+hit or miss, so the next cycle's check already sees it. Matching on the index alone
+covers both the same tile in either direction and a different tile whose miss would
+evict an entry in flight.
+
+A split's entry retires once its record has been committed and its last write command
+accepted on ``pl_cmd``. A merge's entry retires once its last read command has been
+accepted. Because the L2 slice performs plane commands in order, a merge that follows a
+split of the same tile reads the split's planes, and a split that follows a merge cannot
+overtake the merge's reads.
+
+Plane command priority
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pl_cmd`` serves write-backs first, then fills, then merge reads and split writes. When
+a merge read and a split write both wait, they take turns. A write-back goes first
+because it carries the victim's record out of the tables, and the fill behind it will
+overwrite that entry. Fills come next because every tile that missed waits on one.
+
+Channel load
+~~~~~~~~~~~~
+
+The rate must hold when every tile misses, every victim is dirty and every tile has
+stencil exceptions. At 16 lanes a tile then needs these transfers on each channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Split alone, per 4 cycles
+     - Merge alone, per 4 cycles
+     - Both, per 8 cycles
+   * - ``pk_in``
+     - 4
+     - 0
+     - 4
+   * - ``pk_out``
+     - 0
+     - 4
+     - 4
+   * - ``pl_cmd``
+     - 4
+     - 4
+     - 8
+   * - ``pl_out``
+     - 4
+     - 0
+     - 4
+   * - ``pl_in``
+     - 0
+     - 4
+     - 4
+   * - ``pl_rsp``
+     - 1
+     - 1
+     - 2
+
+A split's four commands are the write-back, the fill, ``DEPTH_WRITE`` and
+``STENCIL_WRITE``. A merge's are the write-back, the fill, ``DEPTH_READ`` and
+``STENCIL_READ``. ``pl_cmd`` is therefore full in all three cases, and the arbiter and
+its output register must issue a command in every cycle in which one waits. The same
+holds for the data channels marked 4 in a 4-cycle column. Metadata never takes a beat
+of the data ports, because records travel in ``pl_cmd_record`` and on ``pl_rsp``.
+
+In-flight entries
+~~~~~~~~~~~~~~~~~
+
+Sixteen entries bound the L2 round trip that misses can hide. We estimate that a
+split's entry lives about 15 cycles longer than the round trip ``R``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Lookup to miss known
+     - 3
+   * - Write-back and fill issued
+     - 2
+   * - Fill round trip
+     - ``R``
+   * - Record installed
+     - 1
+   * - Staging read
+     - 2
+   * - Split path to depth line 0
+     - 3
+   * - Lines 1 to 3
+     - 3
+   * - Commit and last write accepted
+     - 1
+
+At one tile every 4 cycles, 16 entries last 64 cycles, so ``R + 15 <= 64`` and the
+entries cover a round trip of about 48 cycles. A merge's entry retires earlier, when its
+reads are issued.
+
+Staging
+~~~~~~~
+
+Each direction has 8 banks side by side, one 512-bit beat per row and 128 rows, which
+makes 32 tile slots of 4 beats. A split slot is held from its first beat to its last
+read, about the entry's lifetime plus the 4 cycles of arriving beats, so 32 slots cover
+``R + 19 <= 128``, a round trip of about 109 cycles. In the split direction the
+in-flight entries are the tighter bound, and the spare slots hold beats that arrive
+ahead of their commands. A merge slot is reserved at lookup and held until the last
+packed beat leaves. On a miss that takes two round trips and about 20 cycles more, so
+32 slots cover ``2R + 20 <= 128``, a round trip of about 54 cycles. The read delay
+that the interface specification assumes for its throughput figures is well inside
+both bounds.
+
+Split latency
+~~~~~~~~~~~~~
+
+On a metadata hit without contention, the first depth line must be presented on
+``pl_out`` no more than 10 cycles after the tile's fourth beat is accepted. The worst
+case is a command accepted in the cycle before its fourth beat, because the staging read
+cannot start until the lookup has hit. At 16 lanes, counted from the cycle in which the
+fourth beat is accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - -1
+     - command accepted on ``pk_cmd``
+   * - 0
+     - fourth beat accepted, command checked, tables read
+   * - 1
+     - fourth beat written to staging, table outputs registered
+   * - 2
+     - tag compare
+   * - 3
+     - hit acted on, staging read of row 0
+   * - 5
+     - beat 0 into the split path
+   * - 6
+     - beat 1 into the split path
+   * - 9
+     - depth line 0 out of the split path
+   * - 10
+     - line 0 presented from the ``pl_out`` register
+
+The budget is used exactly, so no unit may add a stage on this path. A command that
+arrives earlier leaves cycles spare. At 8 lanes beat 1 enters the split path two cycles
+after beat 0, so the split path must then give line 0 within 2 cycles of beat 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Area (um2)
+   * - Split staging
+     - ``fakeregfile_128x64``
+     - 8
+     - 128 x 64
+     - 8.36 x 33.60
+     - 2,247
+   * - Merge staging
+     - ``fakeregfile_128x64``
+     - 8
+     - 128 x 64
+     - 8.36 x 33.60
+     - 2,247
+   * - Depth-state table
+     - ``fakeram7_256x34``
+     - 1
+     - 256 x 34
+     - 8.93 x 42.00
+     - 375
+   * - Stencil table
+     - ``fakeram_256x128``
+     - 1
+     - 256 x 128
+     - 16.72 x 84.00
+     - 1,404
+   * - Total
+     -
+     - 18
+     -
+     -
+     - 6,274
+
+Bank ``k`` of a staging row holds bytes ``8k`` to ``8k+7`` of the beat. The staging
+macros are two-clock parts, and both clocks come from ``clk``. Their write masks are
+tied to ones. Every macro has a typical view only, with 218 ps from clock to output and
+50 ps of setup and hold, so it is timed with a 10% derate and every figure that rests on
+one is an estimate. The kit's models of these macros do not match their pins, so the
+project has its own in ``models/``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with its long edge on the west, sized for 58%
+utilization. The low figure is deliberate, because both crossbars are bound by wires
+rather than cells. For the planned size we estimate about 11,000 um2 of standard cells,
+which with the 6,274 um2 of macros gives
+
+.. code-block:: text
+
+   core area = (11,000 + 6,274) / 0.58 = 29,783 um2
+   width     = sqrt(29,783 / 2)        = 122 um
+   height    = 2 x 122                 = 244 um
+
+The outline is fixed at RTL freeze from the synthesized area by the same arithmetic.
+Until then the trial floorplan keeps the 2:1 ratio and takes the latest synthesis area.
+
+Macros
+~~~~~~
+
+Every macro has all its signal pins on its west edge, on M4, so each is placed R0 or MX
+with a pin channel of at least 5 um on its west side. None is turned by 90 degrees. A
+channel carries its bank's 146 inputs and 64 outputs into the core, with the read
+registers and room for hold buffers, since the macros ask for 50 ps of hold at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placement
+   * - Split banks
+     - one row along the north edge, packed from the east edge westward
+   * - Merge banks
+     - one row along the south edge, packed from the east edge westward
+   * - Stencil and depth-state tables
+     - one above the other against the east edge, centred on the mid-height
+
+Each bank row takes 8 x (8.36 + 5) = 107 um of the 122 um width and 33.6 um of height.
+No bus has to cross a macro, because each channel runs straight into the core from its
+bank. The tables take a column 21.7 um wide (16.72 um and a 5 um channel) and 126 um
+high, which leaves about 25 um above and below them to the bank rows. Both directions
+reach the tables, so the tables sit between the rows.
+
+Subtracting the macros and their channels (about 3,300 um2) from the core leaves about
+20,200 um2 for standard cells, which the estimate fills to about 55%.
+
+West band
+~~~~~~~~~
+
+The band along the west edge holds the port registers and both crossbars. It is about
+15 um wide beside the bank rows and opens to the full width of the core between them.
+The split crossbar is placed in the north half, next to the split pins and the split
+banks, and the merge crossbar in the south half. The compactor, the expander, the
+control units and the metadata controller fill the middle.
+
+Pins
+~~~~
+
+The west edge carries every data and command channel, 2,508 signals, in the L2 slice's
+bit order. From north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Group
+     - Signals
+     - Edge at even spread (um)
+   * - 1
+     - packed input (``pk_in_*``)
+     - 514
+     - 50.0
+   * - 2
+     - plane output (``pl_out_*``)
+     - 578
+     - 56.2
+   * - 3
+     - packed command (``pk_cmd_*``)
+     - 27
+     - 2.6
+   * - 4
+     - plane command (``pl_cmd_*``)
+     - 167
+     - 16.2
+   * - 5
+     - plane response (``pl_rsp_*``)
+     - 130
+     - 12.6
+   * - 6
+     - plane input (``pl_in_*``)
+     - 514
+     - 50.0
+   * - 7
+     - packed output (``pk_out_*``)
+     - 578
+     - 56.2
+
+The split path thus uses the north 106 um of the edge and the merge path the south
+106 um, with the command channels between them near the tables. Within a group the
+valid and ready pins come first, then the payload fields in the order that the interface
+specification lists them, each from bit 0 southward. A script writes this order, and the
+same order is handed to the L2 slice.
+
+West pins alternate between M4 and M6, which run horizontally and so leave the edge
+directly. With the track pitches of the technology LEF:
+
+.. code-block:: text
+
+   pins per um            2,508 / 244      = 10.3
+   same-layer pin pitch   2 x 244 / 2,508  = 0.195 um
+   M4 (0.048 um pitch)    0.195 / 0.048    = 4.1 tracks a pin
+   M6 (0.064 um pitch)    0.195 / 0.064    = 3.0 tracks a pin
+
+About a quarter of the M4 tracks and a third of the M6 tracks at the edge end in a pin.
+M6 is the tighter layer. At two tracks a pin its 1,254 pins would need 160 um, so the
+order fits the 244 um edge with room for the corners.
+
+The south edge carries the clocks, the resets, the register port and scan, 109 signals,
+on M5 and M7. They sit at the west end of the south edge in the 15 um that the merge
+row leaves free, from west to east: ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the
+register port, then ``scan_en``, ``scan_mode`` and the scan chains.
+
+Layers
+~~~~~~
+
+Signals, clocks included, route on M1 to M7. M8 and M9 carry only power.
+
+Power grid and IR drop
+----------------------
+
+Followpin rails on M1 and M2 join an M8 and M9 mesh through via stacks. A macro grid
+joins each macro's M4 supply pins to the mesh. The block's supply pins (``VDD``,
+``VSS``) are its M9 straps.
+
+The static IR drop must stay within 3% on each rail. The macro powers are assumed as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - ``fakeregfile_128x64``
+     - 16
+     - 2.0
+     - 32.0
+   * - ``fakeram7_256x34``
+     - 1
+     - 1.5
+     - 1.5
+   * - ``fakeram_256x128``
+     - 1
+     - 3.0
+     - 3.0
+   * - Total
+     -
+     -
+     - 36.5
+
+At the typical 0.7 V the macros alone draw about 52 mA, and 3% of that supply is
+21 mV. The power of the standard cells comes from the workload run on the final
+netlist, and the drop is measured with it. Both figures are recorded in ``runs/``.
+
+In a hierarchy the drops of the levels add. The block is flat, so it takes the whole 3%
+itself, measured from its M9 straps to every cell and macro pin. The drop in the
+partition's grid above the straps is outside this budget, and the partition has to
+allow for both when it shares out its own limit.
+
+Timing budget
+-------------
+
+Setup is timed at SS, 0.63 V, 100 C, with 5% derates on cells and nets and 10% on the
+macros. Hold is timed at every corner, including FF, with 8 ps of uncertainty. Clock
+skew is budgeted at 30 ps, which also takes the clock paths' derate past their common
+point. Each budget below is what is left for logic and wire once its own 5% derate is
+taken. Figures in parentheses are the library's, before derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (ps)
+     - Register to register
+     - Macro output to register
+     - Register to macro input
+   * - Period
+     - 714
+     - 714
+     - 714
+   * - Setup uncertainty
+     - 21
+     - 21
+     - 21
+   * - Clock to output
+     - 96 (91, RVT scan flop)
+     - 240 (218, macro)
+     - 96
+   * - Setup
+     - 36
+     - 36
+     - 55 (50, macro)
+   * - Skew
+     - 30
+     - 30
+     - 30
+   * - Left, before derate
+     - 531
+     - 387
+     - 512
+   * - Left for logic and wire
+     - 506
+     - 369
+     - 488
+
+A register-to-register path therefore has about 500 ps, and a path from a macro output
+about 370 ps. That is why staging read data is registered beside its bank and the table
+outputs are registered before the tag compare. The metadata loop (table read, tag
+compare, hazard check and the paired table write) is split over the cycles of the lookup
+table above, and the one-cycle hazard check (16 comparisons of 8 bits and their OR) must
+fit in one register-to-register budget.
+
+The port budgets count from the mean clock arrival at the port registers, so the tree's
+insertion delay does not come out of them, but every port register must be clocked
+within 30 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path (ps)
+     - West input
+     - West output
+     - Register port input
+     - Register port output
+   * - Period
+     - 714
+     - 714
+     - 4,000
+     - 4,000
+   * - Uncertainty
+     - 21
+     - 21
+     - 120
+     - 120
+   * - Outside
+     - 285
+     - 285
+     - 2,000
+     - 2,000
+   * - Setup or clock to output
+     - 36
+     - 96
+     - 36
+     - 96
+   * - Skew
+     - 30
+     - 30
+     - 30
+     - 30
+   * - Left for logic and wire
+     - 326
+     - 269
+     - 1,728
+     - 1,671
+
+The west budgets leave room for little more than the wire across the west band, so
+every west input goes straight into a register or a skid buffer and every west output
+comes straight from a register. The crossings of the register port are bounded by one
+core period (714 ps) with ``set_max_delay`` and their hold checks are cut, because the
+synchronizers take the metastability and the handshake holds the data stable.
+
+Cell list
+---------
+
+A script derives the approved list from the installed RVT, LVT and SLVT Liberty files
+at build time. It removes:
+
+- every logic cell below unit drive, which are the ``xp`` sizes (``INVxp33``,
+  ``NAND2xp5`` and the ``HB1xp67`` to ``HB4xp67`` delay cells among them)
+- every inverting AND-OR or OR-AND cell with more than four inputs, counted from the
+  Liberty pins (``AOI221x1``, and the ``A2O1A1O1I`` and ``O2A1O1I`` forms)
+
+Tap, filler and decap cells stay. The inverting complex gates left are ``AOI21``,
+``AOI22``, ``AOI211``, ``OAI21`` and ``OAI22`` at unit drive, so wide selects and
+compares take more stages than on the full library. Synthesis, repair, the clock tree,
+hold repair, tie insertion and fill use only the list, and a script holds every stage's
+netlist to it. Hold repair has no delay cells and uses buffers of unit drive and above.
+
+SLVT is used only where a path needs it and is held to 32% of placed instances, counted
+without tap, filler and decap cells. The timing budget assumes RVT flops.
+
+Verification
+------------
+
+The reference model in ``model/`` and the self-checking testbench in ``tb/`` are written
+from the interface specification, and the bench is written by someone other than the
+RTL's author. The bench instantiates the block once, drives both clocks at their
+periods and checks every port transfer against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - Streams splits and merges over a surface larger than the cache, with stencil
+       exceptions in every tile, so that tiles miss and victims are dirty. It prints
+       ``FIGURE lanes``, ``FIGURE split_tile_cycles``, ``FIGURE merge_tile_cycles``,
+       ``FIGURE mixed_tile_cycles`` and ``FIGURE split_latency_cycles``, and gives the
+       activity for power.
+   * - ``+test=directed``
+     - The collision cases of the interface specification, findings 1, 2, 3 and 9 of
+       the `design review <design_review.rst>`__, and each counterexample from the model
+       checks.
+   * - ``+test=exceptions``
+     - Tiles with 0, 55, 56 and 64 stencil exceptions in both formats.
+   * - ``+test=backpressure``
+     - Random ready and valid gaps on every channel.
+   * - ``+test=reset_core``
+     - ``rst_n`` alone at its minimum length in mid-tile in each direction, and a
+       transfer in the first cycle after it ends.
+   * - ``+test=reset_reg``
+     - ``reg_rst_n`` alone at its minimum length in each cycle of a register handshake
+       and during a flush, and a request in the first cycle after it ends.
+   * - ``+test=reset_both``
+     - Both resets together at their minimum lengths, in mid-traffic and in each cycle
+       of a transfer between the clocks.
+
+``make sim-lanes8`` runs the bench at 8 lanes. The L2 model in the bench resets with
+``rst_n`` and drops partial transfers and outstanding reads, as the L2 slice does.
+
+Model checks
+~~~~~~~~~~~~
+
+The metadata protocol and the controller's pipeline are model-checked with two small
+Murphi models before the metadata controller's RTL is written. ``make model`` runs them,
+outside CI.
+
+- The message model covers the plane-side protocol between the cache and the L2. A
+  message that a state does not expect is an error.
+- The pipeline model follows the controller cycle by cycle, with both tables, the valid
+  and dirty bits, the in-flight table and only the stalls and bypasses stated here.
+
+Both run at the smallest size at which requests collide: two tiles that share an index
+and one that does not, both directions and a flush. They check that every record belongs
+to the tile that its tag names, that a merge returns the last split's data, that
+commands and returns stay in order, and that nothing deadlocks. Their results, what
+each model leaves out and any decision that they forced are recorded in this section,
+and each counterexample becomes a case of the directed run. The models had not been run
+when this plan was written.
+
+Netlist and layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the sign-off command's checks, which include mutants, coverage and every bench
+run on the synthesized and final netlists, the project has short checks of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - Scan shift simulation
+     - a pattern shifted at 100 MHz through each of the 16 chains of the final netlist
+       comes out unchanged at ``scan_out``
+   * - Four-state simulation
+     - after reset, no control output is unknown: every ready and valid output,
+       ``pl_cmd_op``, ``pk_out_be``, ``pl_out_be`` and ``reg_ack``
+   * - Floorplan check (``scripts/check_floorplan.py``)
+     - utilization, keep-outs, pin sides, macro orientation, scan chains and routing
+       layers match this plan
+   * - Cell list check
+     - every stage's netlist uses only approved cells and SLVT is within 32%
+
+Sign-off
+--------
+
+The block is signed off when the sign-off command gives SIGNOFF PASS on a full rebuild
+from a clean checkout (``make signoff``) and the checks above pass. CI runs the lock,
+design and bench checks, the early check on the placed design and the flow through
+detailed routing, followed by the equivalence check of the routed netlist against the
+RTL. Every miss that is still open stands in ``signoff/pending`` with its figure, and the
+runs table in ``runs/`` keeps the figures of every run that decided something.
