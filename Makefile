@@ -15,6 +15,8 @@ help:
 
 -include tools/tools.mk
 -include mk/model.mk
+-include mk/unit.mk
+-include mk/unit_leaf.mk
 -include mk/sim.mk
 -include mk/checks.mk
 -include mk/flow.mk

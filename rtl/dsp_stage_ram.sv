@@ -1,0 +1,143 @@
+// Staging memory of 128 rows of 512 bits from eight register-file banks, read data registered
+module dsp_stage_ram (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+
+  input  logic         we,
+  input  logic [6:0]   waddr,
+  input  logic [511:0] wdata,
+
+  input  logic         re,
+  input  logic [6:0]   raddr,
+  output logic [511:0] rdata
+);
+
+  logic [63:0] bank_rdata [8];
+  logic        read_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= re;
+    end
+  end
+
+  // banks, bytes 8k to 8k+7 in bank k
+  fakeregfile_128x64 u_bank_0 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[0]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[63:0]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  fakeregfile_128x64 u_bank_1 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[1]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[127:64]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  fakeregfile_128x64 u_bank_2 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[2]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[191:128]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  fakeregfile_128x64 u_bank_3 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[3]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[255:192]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  fakeregfile_128x64 u_bank_4 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[4]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[319:256]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  fakeregfile_128x64 u_bank_5 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[5]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[383:320]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  fakeregfile_128x64 u_bank_6 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[6]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[447:384]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  fakeregfile_128x64 u_bank_7 (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (bank_rdata[7]),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata[511:448]),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // read registers beside the banks
+  for (genvar bank = 0; bank < 8; bank++) begin : read_stage
+    logic        read_gclk;
+    logic [63:0] data;
+
+    dsp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_pending),
+      .test_enable (test_enable),
+      .gclk        (read_gclk)
+    );
+
+    always_ff @(posedge read_gclk) begin
+      data <= bank_rdata[bank];
+    end
+
+    assign rdata[64*bank +: 64] = data;
+  end
+
+endmodule
