@@ -376,6 +376,8 @@ the hazard check, and the check compares the new tile's ``T[7:0]`` with every en
 match holds that command, and every command behind it on ``pk_cmd``, until the entry
 retires. A split's entry retires when its metadata is committed and its last write
 command is accepted. A merge's entry retires when its last read command is accepted.
+An entry whose lookup missed also waits until its victim's ``META_WRITE`` has been
+accepted.
 
 The outcomes that follow, for tiles ``A`` and ``B`` with equal ``T[7:0]``:
 
