@@ -254,7 +254,7 @@ Depth plane
 The depth plane is 192 bytes in three lines. Pixel ``i`` takes plane bytes ``3i``,
 ``3i+1`` and ``3i+2`` (``D[7:0]`` first), and plane byte ``p`` is byte ``p%64`` of line
 ``p/64``. Pixels 21 and 42 straddle line boundaries. For example, line 1 starts with the
-last two bytes of pixel 21 and ends with the first byte of pixel 42. Every depth line is
+last two bytes of pixel 21 and ends with the first two bytes of pixel 42. Every depth line is
 written with all 64 byte enables.
 
 Stencil line
