@@ -1,0 +1,22 @@
+# Placement repair and detailed placement
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 3_global
+
+# Design rules
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Setup
+# The clocks are still ideal here, so this repair only takes the large misses
+# out of the logic before the tree is built.
+repair_timing -setup -setup_margin 0
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement
+
+save_stage 3_place

@@ -1,0 +1,119 @@
+# Floorplan and placement
+#
+# Each stage starts from the previous stage's database and saves its own
+# database and DEF in build/flow. Stages are redone when the content of their
+# inputs changes: every stage depends on a stamp that scripts/stamp.py
+# rewrites only when the hash of its inputs moves.
+
+FLOW_DIR := $(BUILD)/flow
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+FLOW_LOGS := $(FLOW_DIR)/logs
+FLOW_REPORTS := $(FLOW_DIR)/reports
+
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/dsplane_func.sdc
+FLOW_CELL_LIST ?= $(CELL_DIR)/approved.txt
+FLOW_MACRO_LIBS ?= $(MACRO_LIBS)
+# Runs repeat exactly only with the same thread count.
+FLOW_THREADS ?= $(THREADS)
+
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_256x34 fakeram_256x128,$(FLOW_PLATFORM)/lef/$(macro).lef)
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) DESIGN_NETLIST=$(FLOW_NETLIST) \
+	DESIGN_SDC=$(FLOW_SDC) CELL_LIST=$(FLOW_CELL_LIST) MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
+	PIN_ORDER=$(FLOW_DIR)/pin_order.txt FLOW_HOOKS=$(FLOW_HOOKS)
+
+FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/dsplane_common.sdc) \
+	$(FLOW_CELL_LIST) $(FLOW_MACRO_LIBS) $(wildcard tools/pnr.mk tools/hooks/*.tcl)
+# The command that runs a stage comes from tools/pnr.mk.
+$(if $(pnr_run),,$(error pnr_run is not defined: tools/pnr.mk was not read))
+
+STAMP = python3 scripts/stamp.py
+STAMP_SETTINGS = --text "threads=$(FLOW_THREADS)" --text "pnr=$(PNR_VERSION)"
+
+# $(1) stage, $(2) script; keeps the log and the wall time, and shows the end of
+# the log when the stage fails.
+run_stage = echo "stage $(1)"; mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS); start=$$(date +%s); \
+	$(FLOW_ENV) $(call pnr_run,flow/$(2).tcl,$(FLOW_LOGS)/$(1).log); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_LOGS)/$(1).time; \
+	test $$status -eq 0 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit $$status; }
+
+.PHONY: floorplan scan-swap global-place place place-reports check-floorplan test-floorplan-check FORCE
+FORCE:
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan-swap: $(FLOW_DIR)/2_scan_swap.odb
+global-place: $(FLOW_DIR)/3_global.odb
+place: $(FLOW_DIR)/3_place.odb place-reports
+place-reports: $(FLOW_REPORTS)/3_place.rpt $(FLOW_REPORTS)/3_place.png $(FLOW_REPORTS)/3_place_small.png
+
+# pin order
+$(FLOW_STAMPS)/pin_order.sha: $(FLOW_NETLIST) FORCE
+	@$(STAMP) $@ $(FLOW_NETLIST) scripts/pin_order.py
+
+$(FLOW_DIR)/pin_order.txt: $(FLOW_STAMPS)/pin_order.sha
+	python3 scripts/pin_order.py $(FLOW_NETLIST) -o $@
+
+# floorplan
+$(FLOW_STAMPS)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_DIR)/pin_order.txt FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_DIR)/pin_order.txt flow/floorplan.tcl \
+		flow/macro_place.tcl flow/pin_place.tcl flow/power_grid.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_STAMPS)/1_floorplan.sha
+	@$(call run_stage,1_floorplan,floorplan)
+
+# scan swap
+$(FLOW_STAMPS)/2_scan_swap.sha: $(FLOW_DIR)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/2_scan_swap.odb: $(FLOW_STAMPS)/2_scan_swap.sha
+	@$(call run_stage,2_scan_swap,scan_swap)
+
+# global placement and scan stitching
+$(FLOW_STAMPS)/3_global.sha: $(FLOW_DIR)/2_scan_swap.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/2_scan_swap.odb flow/global_place.tcl \
+		flow/scan_stitch.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/3_global.odb: $(FLOW_STAMPS)/3_global.sha
+	@$(call run_stage,3_global,global_place)
+
+# placement repair and detailed placement
+$(FLOW_STAMPS)/3_place.sha: $(FLOW_DIR)/3_global.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/3_global.odb flow/place.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_STAMPS)/3_place.sha
+	@$(call run_stage,3_place,place)
+
+# reports
+$(FLOW_STAMPS)/3_place_report.sha: $(FLOW_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb flow/report.tcl $(STAMP_SETTINGS)
+
+$(FLOW_REPORTS)/3_place.rpt: $(FLOW_STAMPS)/3_place_report.sha
+	@export REPORT_STAGE=3_place; $(call run_stage,3_place_report,report)
+
+# pictures
+$(FLOW_STAMPS)/3_place_picture.sha: $(FLOW_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/3_place.def flow/picture.tcl flow/settings.tcl
+
+$(FLOW_REPORTS)/3_place.png $(FLOW_REPORTS)/3_place_small.png &: $(FLOW_STAMPS)/3_place_picture.sha
+	@echo "pictures 3_place"
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def \
+		PICTURE_PNG=$(FLOW_REPORTS)/3_place.png PICTURE_WIDTH=1200 \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/3_place_picture.log 2>&1
+	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def \
+		PICTURE_PNG=$(FLOW_REPORTS)/3_place_small.png PICTURE_WIDTH=300 \
+		openroad -no_init -no_splash -exit flow/picture.tcl >> $(FLOW_LOGS)/3_place_picture.log 2>&1
+
+# floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+		--floorplan-def $(FLOW_DIR)/1_floorplan.def --placed-def $(FLOW_DIR)/3_place.def \
+		--pin-order $(FLOW_DIR)/pin_order.txt --chains $(FLOW_DIR)/scan_chains.json \
+		$(addprefix --lef ,$(FLOW_LEFS))
+
+test-floorplan-check:
+	python3 tests/test_floorplan_check.py
