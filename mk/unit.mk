@@ -11,7 +11,7 @@ UNIT_BENCHES := split_path merge_path
 UNIT_SOURCES := \
 	rtl/dsplane_pkg.sv \
 	rtl/dsp_clock_gate.sv \
-	models/cells/ICGx1_ASAP7_75t_R.v \
+	$(wildcard models/cells/*.v) \
 	rtl/dsp_split_xbar.sv \
 	rtl/dsp_compactor.sv \
 	rtl/dsp_split_path.sv \

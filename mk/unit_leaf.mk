@@ -19,7 +19,7 @@ UNIT_LEAF_RTL := \
 	models/fakeregfile_128x64.v \
 	models/fakeram7_256x34.v \
 	models/fakeram_256x128.v \
-	models/cells/ICGx1_ASAP7_75t_R.v
+	$(wildcard models/cells/*.v)
 
 # Registers start from random values, so every run also starts from a random state.
 UNIT_LEAF_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
