@@ -58,11 +58,25 @@ set_output_delay {*}$reg_edge -max $reg_port_delay $reg_outputs
 set_output_delay {*}$reg_edge -min 0 $reg_outputs
 
 # scan ports
+# Chain 15 holds the register clock's flops, so its two ports are timed on reg_clk.
+set core_scan_input_names {scan_en scan_mode}
+set core_scan_output_names {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_input_names "scan_in\[$chain\]"
+  lappend core_scan_output_names "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_input_names]
+set core_scan_outputs [get_ports $core_scan_output_names]
 set scan_delay [expr {0.4 * $core_period}]
-set_input_delay {*}$core_edge -max $scan_delay $scan_inputs
-set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max $scan_delay $scan_outputs
-set_output_delay {*}$core_edge -min 0 $scan_outputs
+set_input_delay {*}$core_edge -max $scan_delay $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max $scan_delay $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set reg_scan_delay [expr {0.4 * $reg_period}]
+set_input_delay {*}$reg_edge -max $reg_scan_delay [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_edge -max $reg_scan_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[15]}]
 
 # register port crossing
 # Instance names that the exceptions rest on, all in one place: the capture flops
