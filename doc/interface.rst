@@ -539,8 +539,11 @@ Core reset
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, which covers three ``reg_clk``
 cycles, so that the register side's synchronizers see the acknowledge and the busy flag
 fall. While it is low, and for three ``clk`` edges after it rises, every ready and valid
-output of the west ports is 0 (from the first ``clk`` edge after it falls) and no
-register request is acknowledged. The core reset:
+output of the west ports is 0 (from the first ``clk`` edge after it falls) and the core
+acknowledges no register request. An acknowledge that the core raised just before the
+reset is still crossing, so ``reg_ack`` can rise up to the fourth ``reg_clk`` edge after
+the first ``clk`` edge of the reset. Such a write was applied, and the reset then returns
+its register to 0 like every other. The core reset:
 
 - drops every accepted command, staged beat, outstanding read and pending write;
 - clears the metadata cache (every entry invalid and clean, nothing written back);

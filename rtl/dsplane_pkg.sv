@@ -10,6 +10,9 @@ package dsplane_pkg;
   localparam int RECORD_W = 128;
   localparam int INFLIGHT = 16;
   localparam int SLOTS = 32;
+  localparam int ENTRY_W = $clog2(INFLIGHT);
+  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int ROW_W = SLOT_W + 2;
 
   // pk_cmd_op
   localparam logic OP_SPLIT = 1'b0;

@@ -4,6 +4,7 @@ rtl/dsp_sync.sv
 rtl/dsp_clock_gate.sv
 rtl/dsp_skid.sv
 rtl/dsp_fifo.sv
+rtl/dsp_out_fifo.sv
 rtl/dsp_stage_ram.sv
 rtl/dsp_depth_table.sv
 rtl/dsp_stencil_table.sv
