@@ -20,3 +20,4 @@ help:
 -include mk/sim.mk
 -include mk/checks.mk
 -include mk/flow.mk
+-include mk/ci.mk

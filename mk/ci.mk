@@ -1,0 +1,36 @@
+# What CI runs on every landing: the own tests, the function checks on the RTL,
+# the flow at full size through detailed routing with its gates, the early
+# sign-off run on the placed block, and equivalence of the synthesized netlist.
+
+SIGNOFF_CONFIG := signoff/dsplane.toml
+CI_OUT := $(BUILD)/signoff/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+FLOW_GATES := 3_place:place 4_cts:cts 5_hold:hold 6_1_global_route:global_route 6_2_route:route 6_final:final
+
+.PHONY: test test-scripts test-function test-flow test-gates test-early test-equiv
+
+test: test-scripts test-function test-gates test-early test-equiv
+
+test-scripts: test-checks test-floorplan-check
+	python3 tests/test_ref.py
+	python3 tests/test_flow_gate.py
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function -j $(THREADS)
+
+test-flow: place final gds
+
+# Each stage's slack, overflow and router figures against signoff/pending, then
+# the cell list at every stage, the SLVT cap and the floorplan targets.
+test-gates: test-flow check-floorplan check-stages
+	@for gate in $(FLOW_GATES); do \
+		report=$(FLOW_REPORTS)/$${gate%%:*}.rpt; stage=$${gate##*:}; \
+		python3 scripts/flow_gate.py $$report --stage $$stage || exit 1; \
+	done
+	python3 scripts/check_cells.py $(SYNTH_NETLIST) --approved $(CELL_DIR)/approved.txt
+	python3 scripts/check_cells.py $(FLOW_DIR)/3_place.def --approved $(CELL_DIR)/approved.txt
+
+test-early: test-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early -j $(THREADS)
+
+test-equiv: eqcheck-synth
