@@ -131,8 +131,9 @@ Units and pipeline
      - Modules
      - Job
    * - Port registers
-     - ``dsplane``, ``dsp_skid``
-     - a skid buffer on every west input, a register on every west output
+     - ``dsplane``, ``dsp_fifo``, ``dsp_out_fifo``
+     - the packed command skid buffer, the input registers and the output registers,
+       with the ``pk_out`` and ``pl_out`` FIFOs behind the last
    * - Split control
      - ``dsp_split_ctrl``
      - split tile sequencing, staging slots, beat counters, plane writes

@@ -36,10 +36,11 @@ Module list
      - two-flop synchronizer for a level
    * - ``dsp_clock_gate``
      - ICG wrapper (kit cell ``ICGx1_ASAP7_75t_R``)
-   * - ``dsp_skid``
-     - two-entry skid buffer, every output from a register
    * - ``dsp_fifo``
      - small synchronous FIFO, every output from a register
+   * - ``dsp_out_fifo``
+     - the ``pl_out`` FIFO, data with byte enables, whose enable register is reset and
+       reads 0 while the FIFO is empty
    * - ``dsp_stage_ram``
      - 128 rows of 512 bits from eight ``fakeregfile_128x64``, read data registered
    * - ``dsp_depth_table``, ``dsp_stencil_table``

@@ -1,6 +1,7 @@
 # What CI runs on every landing: the own tests, the function checks on the RTL,
 # the flow at full size through detailed routing with its gates, the early
-# sign-off run on the placed block, and equivalence of the synthesized netlist.
+# sign-off run on the placed block, and equivalence of the synthesized and the
+# final netlist with the RTL.
 
 SIGNOFF_CONFIG := signoff/dsplane.toml
 CI_OUT := $(BUILD)/signoff/ci
@@ -33,4 +34,4 @@ test-gates: test-flow check-floorplan check-stages
 test-early: test-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early -j $(THREADS)
 
-test-equiv: eqcheck-synth
+test-equiv: eqcheck-synth eqcheck-final

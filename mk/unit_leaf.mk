@@ -10,7 +10,6 @@ UNIT_LEAF_RTL := \
 	rtl/dsp_reset_sync.sv \
 	rtl/dsp_sync.sv \
 	rtl/dsp_clock_gate.sv \
-	rtl/dsp_skid.sv \
 	rtl/dsp_fifo.sv \
 	rtl/dsp_stage_ram.sv \
 	rtl/dsp_depth_table.sv \

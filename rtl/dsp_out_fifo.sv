@@ -40,6 +40,8 @@ module dsp_out_fifo #(
   logic                 pop;
   logic                 load_head;
   logic                 out_fire;
+  logic [WIDTH-1:0]     head_data;
+  logic [MASK_W-1:0]    head_mask;
 
   // The sender holds credits, so in_valid never finds the FIFO full.
   assign out_fire = out_valid & out_ready;
@@ -50,6 +52,20 @@ module dsp_out_fifo #(
   assign pop = head_free & ~store_empty;
   assign load_head = bypass | pop;
   assign count_next = count + COUNT_W'(in_valid) - COUNT_W'(out_fire);
+
+  // The pointer has codes past the last entry, which it never holds. A compare per entry
+  // reads them as in_data and in_mask, the input that the head mux has anyway, so the
+  // read has no undefined value and costs no more logic.
+  always_comb begin
+    head_data = in_data;
+    head_mask = in_mask;
+    for (int index = 0; index < STORE; index++) begin
+      if (!store_empty && read_pointer == POINTER_W'(index)) begin
+        head_data = store_data[index];
+        head_mask = store_mask[index];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -72,7 +88,7 @@ module dsp_out_fifo #(
       space <= COUNT_W'(DEPTH) - count_next;
       out_valid <= ~head_free | load_head;
       if (load_head) begin
-        out_mask <= store_empty ? in_mask : store_mask[read_pointer];
+        out_mask <= head_mask;
       end else if (head_free) begin
         out_mask <= '0;
       end
@@ -111,7 +127,7 @@ module dsp_out_fifo #(
   );
 
   always_ff @(posedge head_gclk) begin
-    out_data <= store_empty ? in_data : store_data[read_pointer];
+    out_data <= head_data;
   end
 
 endmodule

@@ -2,7 +2,6 @@ rtl/dsplane_pkg.sv
 rtl/dsp_reset_sync.sv
 rtl/dsp_sync.sv
 rtl/dsp_clock_gate.sv
-rtl/dsp_skid.sv
 rtl/dsp_fifo.sv
 rtl/dsp_out_fifo.sv
 rtl/dsp_stage_ram.sv

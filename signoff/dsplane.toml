@@ -61,3 +61,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the sixteen scan chains are stitched in the layout; scan_out is 0 in the RTL"
+
+# Reserved bits of a fill record: the interface says they are ignored, so no
+# logic reads them (bits 7:2 of byte 9, bits 15:9 of ZMIN and ZMAX, bytes 14 and 15).
+[[allow]]
+what = "unread_input"
+names = ["pl_rsp_record[74]", "pl_rsp_record[75]", "pl_rsp_record[76]", "pl_rsp_record[77]", "pl_rsp_record[78]", "pl_rsp_record[79]", "pl_rsp_record[89]", "pl_rsp_record[90]", "pl_rsp_record[91]", "pl_rsp_record[92]", "pl_rsp_record[93]", "pl_rsp_record[94]", "pl_rsp_record[95]", "pl_rsp_record[105]", "pl_rsp_record[106]", "pl_rsp_record[107]", "pl_rsp_record[108]", "pl_rsp_record[109]", "pl_rsp_record[110]", "pl_rsp_record[111]", "pl_rsp_record[112]", "pl_rsp_record[113]", "pl_rsp_record[114]", "pl_rsp_record[115]", "pl_rsp_record[116]", "pl_rsp_record[117]", "pl_rsp_record[118]", "pl_rsp_record[119]", "pl_rsp_record[120]", "pl_rsp_record[121]", "pl_rsp_record[122]", "pl_rsp_record[123]", "pl_rsp_record[124]", "pl_rsp_record[125]", "pl_rsp_record[126]", "pl_rsp_record[127]"]
+reason = "reserved bits of the metadata record, which the interface defines as ignored on a fill"

@@ -1,4 +1,4 @@
-// Leaf unit testbench: clock gate, synchronizers, skid buffer, FIFOs and memory wrappers
+// Leaf unit testbench: clock gate, synchronizers, FIFOs and memory wrappers
 module leaf_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -38,6 +38,11 @@ module leaf_tb;
     reset <= (cycle < 4) || (cycle >= CYCLES / 2 && cycle < CYCLES / 2 + 3);
     reset_held <= reset;
   end
+
+  // The last quarter of the run streams without stalls to measure the rate.
+  function automatic bit streaming();
+    return cycle >= 3 * CYCLES / 4;
+  endfunction
 
   //--------------------------------------------------------------------------
   // clock gate
@@ -167,78 +172,6 @@ module leaf_tb;
       fail("synchronizer output is not the input two edges late");
     end
     sync_in <= 4'($urandom);
-  end
-
-  //--------------------------------------------------------------------------
-  // skid buffer
-  localparam int SKID_W = 16;
-
-  logic              skid_in_valid = 1'b0;
-  logic              skid_in_ready;
-  logic [SKID_W-1:0] skid_in_data = '0;
-  logic              skid_out_valid;
-  logic              skid_out_ready = 1'b0;
-  logic [SKID_W-1:0] skid_out_data;
-  logic [SKID_W-1:0] skid_sent = '0;
-  logic [SKID_W-1:0] skid_received = '0;
-  logic              skid_was_stalled = 1'b0;
-  logic [SKID_W-1:0] skid_stalled_data = '0;
-  int                skid_transfers = 0;
-  int                skid_stream_transfers = 0;
-
-  dsp_skid #(.WIDTH(SKID_W)) u_skid (
-    .clk         (clk),
-    .reset       (reset),
-    .test_enable (1'b0),
-    .in_valid    (skid_in_valid),
-    .in_ready    (skid_in_ready),
-    .in_data     (skid_in_data),
-    .out_valid   (skid_out_valid),
-    .out_ready   (skid_out_ready),
-    .out_data    (skid_out_data)
-  );
-
-  // The last quarter of the run streams without stalls to measure the rate.
-  function automatic bit streaming();
-    return cycle >= 3 * CYCLES / 4;
-  endfunction
-
-  always @(posedge clk) begin
-    if (reset) begin
-      if (reset_held && (skid_in_ready || skid_out_valid)) begin
-        fail("skid buffer ready or valid during reset");
-      end
-      skid_in_valid <= 1'b0;
-      skid_out_ready <= 1'b0;
-      skid_sent = '0;
-      skid_received = '0;
-      skid_was_stalled = 1'b0;
-    end else begin
-      if (skid_in_valid && skid_in_ready) begin
-        skid_sent = skid_sent + 1'b1;
-      end
-      if (!skid_in_valid || skid_in_ready) begin
-        skid_in_valid <= streaming() || ($urandom_range(3) != 0);
-        skid_in_data <= skid_sent;
-      end
-
-      if (skid_was_stalled && (!skid_out_valid || skid_out_data != skid_stalled_data)) begin
-        fail("skid buffer output changed while stalled");
-      end
-      if (skid_out_valid && skid_out_ready) begin
-        if (skid_out_data != skid_received) begin
-          fail($sformatf("skid buffer gave %h, expected %h", skid_out_data, skid_received));
-        end
-        skid_received = skid_received + 1'b1;
-        skid_transfers++;
-        if (streaming()) begin
-          skid_stream_transfers++;
-        end
-      end
-      skid_was_stalled = skid_out_valid && !skid_out_ready;
-      skid_stalled_data = skid_out_data;
-      skid_out_ready <= streaming() || ($urandom_range(2) != 0);
-    end
   end
 
   //--------------------------------------------------------------------------
@@ -552,9 +485,6 @@ module leaf_tb;
     if (gate_pulses != gate_expected_pulses || gate_pulses == 0) begin
       fail($sformatf("gated clock gave %0d pulses, expected %0d", gate_pulses, gate_expected_pulses));
     end
-    if (skid_stream_transfers < CYCLES / 4 - 4) begin
-      fail($sformatf("skid buffer moved %0d beats in %0d streaming cycles", skid_stream_transfers, CYCLES / 4));
-    end
     if (fifo_check[0].stream_transfers < CYCLES / 4 - 8
         || fifo_check[1].stream_transfers < CYCLES / 4 - 8
         || fifo_check[2].stream_transfers < CYCLES / 4 - 8
@@ -569,9 +499,9 @@ module leaf_tb;
         || table_check[1].reads < 1000 || file_reads < 1000) begin
       fail("too few memory reads were checked");
     end
-    $display("gated clock pulses %0d, skid transfers %0d (%0d streaming), FIFO stream transfers %0d %0d %0d %0d",
-             gate_pulses, skid_transfers, skid_stream_transfers, fifo_check[0].stream_transfers,
-             fifo_check[1].stream_transfers, fifo_check[2].stream_transfers, fifo_check[3].stream_transfers);
+    $display("gated clock pulses %0d, FIFO stream transfers %0d %0d %0d %0d", gate_pulses,
+             fifo_check[0].stream_transfers, fifo_check[1].stream_transfers, fifo_check[2].stream_transfers,
+             fifo_check[3].stream_transfers);
     $display("reads checked: staging %0d (%0d beside a write of the row), tables %0d %0d, register file %0d",
              stage_reads, stage_collisions, table_check[0].reads, table_check[1].reads, file_reads);
     if (errors != 0) begin
