@@ -41,7 +41,7 @@ SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_PARAMS ?= LANES=$(LANES)
 CELL_DIR ?= $(BUILD)/cells
 
-.PHONY: synth eqcheck-synth
+.PHONY: synth eqcheck-synth eqcheck-final
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,22 +69,62 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_FILE_LIST) $(strip $(file < $(SYNTH_FI
 
 # equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through a link and inputs in its own folder, so it
-# runs in the real folder with reference, netlist and stages one level down.
-EQ_DIR := $(SYNTH_DIR)/eqcheck
+# runs in the real folder with reference, netlist and hints one level down.
+EQ_DIR ?= $(SYNTH_DIR)/eqcheck
+EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_LIBS := $(SS_CELL_LIBS) $(MACRO_LIBS)
+EQ_JOB := tools/eqcheck.yaml
+EQ_THREADS ?= $(THREADS)
 
-eqcheck-synth: $(SYNTH_NETLIST)
+# $(1) folder, $(2) reference options; the folder gets the reference and the job
+define eq_reference
+	@echo "reference of $(SYNTH_TOP), findings in $(1)/ref/findings.txt"
+	@$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBS)) $(2) \
+		$(addprefix -G ,$(SYNTH_PARAMS)) --findings $(1)/ref/findings.txt \
+		-o $(1)/ref/$(SYNTH_TOP).v -f $(SYNTH_FILE_LIST)
+	@sed -e 's/@TOP@/$(SYNTH_TOP)/g' -e 's/@THREADS@/$(EQ_THREADS)/' $(EQ_JOB) > $(1)/job.yaml
+	@echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))]" >> $(1)/job.yaml
+endef
+
+# $(1) folder; keeps the wall time beside the log
+define eq_run
+	@cd $$(realpath $(1)) && start=$$(date +%s); $(EQCHECK) --config job.yaml; status=$$?; \
+	echo "equivalence exit $$status, wall time $$(( $$(date +%s) - start )) s" | tee run_time.txt; \
+	test $$status -eq 0
+endef
+
+eqcheck-synth: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
-	@echo "reference of $(SYNTH_TOP), findings in $(EQ_DIR)/ref/findings.txt"
-	@$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBS)) \
-		$(addprefix -G ,$(SYNTH_PARAMS)) --findings $(EQ_DIR)/ref/findings.txt \
-		-o $(EQ_DIR)/ref/$(SYNTH_TOP).v -f $(SYNTH_FILE_LIST)
-	cp $(SYNTH_NETLIST) $(EQ_DIR)/net/$(SYNTH_TOP).v
+	$(call eq_reference,$(EQ_DIR))
+	cp $(EQ_NETLIST) $(EQ_DIR)/net/$(SYNTH_TOP).v
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/hints
-	@sed -e 's/@TOP@/$(SYNTH_TOP)/g' -e 's/@THREADS@/$(THREADS)/' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	@echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))]" >> $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+	$(call eq_run,$(EQ_DIR))
+
+# equivalence of the routed netlist with the RTL
+# The views netlist keeps fill, tap and decap cells, which hold no logic, and the
+# stitched scan chains, which reach only scan_out while scan_en and scan_mode are
+# 0. scan_out is 0 in the RTL, so it leaves both sides: the reference drops it and
+# the netlist copy keeps its drivers on an internal wire. The greps after the edit
+# stop the rule where the netlist text is laid out otherwise than the edit expects.
+EQ_FINAL_DIR ?= $(BUILD)/eq-final
+EQ_FINAL_NETLIST ?= $(BUILD)/views/$(SYNTH_TOP).v
+EQ_SCAN_OUT := scan_out
+EQ_PHYSICAL_CELLS := FILLER|DECAP|TAPCELL
+
+eqcheck-final: $(EQ_FINAL_NETLIST)
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/ref $(EQ_FINAL_DIR)/net
+	$(call eq_reference,$(EQ_FINAL_DIR),--remove-port $(EQ_SCAN_OUT))
+	sed -z -E -e 's/,\n *$(EQ_SCAN_OUT)\)/)/' -e 's/\n *$(EQ_SCAN_OUT),\n/\n/' \
+		-e 's/\n( *)output (\[[0-9]+:[0-9]+\] )?$(EQ_SCAN_OUT);/\n\1wire \2$(EQ_SCAN_OUT);/' \
+		-e 's/\n *($(EQ_PHYSICAL_CELLS))[A-Za-z0-9_]* +[A-Za-z0-9_]+ +\(\);//g' \
+		$(EQ_FINAL_NETLIST) > $(EQ_FINAL_DIR)/net/$(SYNTH_TOP).v
+	! grep -m 5 -nE '^ *($(EQ_PHYSICAL_CELLS))[A-Za-z0-9_]*( |$$)|(input|output).*\b$(EQ_SCAN_OUT)\b|^ *$(EQ_SCAN_OUT)[,)]' \
+		$(EQ_FINAL_DIR)/net/$(SYNTH_TOP).v
+	grep -qE '^ *wire (\[[0-9]+:[0-9]+\] )?$(EQ_SCAN_OUT);' $(EQ_FINAL_DIR)/net/$(SYNTH_TOP).v
+	cp -r $(SYNTH_DIR)/hints $(EQ_FINAL_DIR)/hints
+	$(call eq_run,$(EQ_FINAL_DIR))
 
 -include tools/sim.mk
 -include tools/pnr.mk
