@@ -6,7 +6,8 @@
 SIGNOFF_CONFIG := signoff/dsplane.toml
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-FLOW_GATES := 3_place:place 4_cts:cts 5_hold:hold 6_1_global_route:global_route 6_2_route:route 6_final:final
+# report:stage[:bar not yet held]; the tree's report comes before hold repair
+FLOW_GATES := 3_place:place 4_cts:cts:hold 5_hold:hold 6_1_global_route:global_route 6_2_route:route 6_final:final
 
 .PHONY: test test-scripts test-function test-flow test-gates test-early test-equiv
 
@@ -25,8 +26,10 @@ test-flow: place final gds
 # the cell list at every stage, the SLVT cap and the floorplan targets.
 test-gates: test-flow check-floorplan check-stages
 	@for gate in $(FLOW_GATES); do \
-		report=$(FLOW_REPORTS)/$${gate%%:*}.rpt; stage=$${gate##*:}; \
-		python3 scripts/flow_gate.py $$report --stage $$stage || exit 1; \
+		report=$$(echo $$gate | cut -d: -f1); stage=$$(echo $$gate | cut -d: -f2); \
+		skip=$$(echo $$gate | cut -d: -f3); \
+		python3 scripts/flow_gate.py $(FLOW_REPORTS)/$$report.rpt --stage $$stage \
+			$${skip:+--skip $$skip} || exit 1; \
 	done
 	python3 scripts/check_cells.py $(SYNTH_NETLIST) --approved $(CELL_DIR)/approved.txt
 	python3 scripts/check_cells.py $(FLOW_DIR)/3_place.def --approved $(CELL_DIR)/approved.txt

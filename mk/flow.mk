@@ -117,3 +117,153 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 
 test-floorplan-check:
 	python3 tests/test_floorplan_check.py
+
+# Clock tree to GDS
+#
+# Behind the tree every stage times the slow and fast corners together
+# (flow/corners.tcl) and reads the constraints with the tree built.
+
+FLOW_SHIFT_SDC ?= constraints/dsplane_shift.sdc
+FLOW_LATE := flow/corners.tcl $(FLOW_SHIFT_SDC)
+late_stage = export SHIFT_SDC=$(FLOW_SHIFT_SDC); $(call run_stage,$(1),$(2))
+
+.PHONY: cts hold global-route route fill final gds layout-pictures views check-stages
+
+cts: $(FLOW_DIR)/4_cts.odb
+hold: $(FLOW_DIR)/5_hold.odb
+global-route: $(FLOW_DIR)/6_1_global_route.odb
+route: $(FLOW_DIR)/6_2_route.odb
+fill: $(FLOW_DIR)/6_3_fill.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds layout-pictures
+layout-pictures: $(FLOW_REPORTS)/6_final.png $(FLOW_REPORTS)/6_final_small.png
+
+# clock tree
+$(FLOW_STAMPS)/4_cts.sha: $(FLOW_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_DIR)/3_place.odb flow/cts.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_STAMPS)/4_cts.sha
+	@$(call late_stage,4_cts,cts)
+
+# hold repair
+$(FLOW_STAMPS)/5_hold.sha: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_DIR)/4_cts.odb flow/hold.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/5_hold.odb: $(FLOW_STAMPS)/5_hold.sha
+	@$(call late_stage,5_hold,hold)
+
+# global route
+$(FLOW_STAMPS)/6_1_global_route.sha: $(FLOW_DIR)/5_hold.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_DIR)/5_hold.odb flow/global_route.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/6_1_global_route.odb: $(FLOW_STAMPS)/6_1_global_route.sha
+	@$(call late_stage,6_1_global_route,global_route)
+
+# detailed route
+$(FLOW_STAMPS)/6_2_route.sha: $(FLOW_DIR)/6_1_global_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) flow/route_checks.tcl $(FLOW_DIR)/6_1_global_route.odb \
+		flow/route.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/6_2_route.odb: $(FLOW_STAMPS)/6_2_route.sha
+	@$(call late_stage,6_2_route,route)
+
+# filler and decap cells
+$(FLOW_STAMPS)/6_3_fill.sha: $(FLOW_DIR)/6_2_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) flow/route_checks.tcl $(FLOW_DIR)/6_2_route.odb flow/fill.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/6_3_fill.odb: $(FLOW_STAMPS)/6_3_fill.sha
+	@$(call run_stage,6_3_fill,fill)
+
+# final database, DEF and parasitics
+$(FLOW_STAMPS)/6_final.sha: $(FLOW_DIR)/6_3_fill.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_DIR)/6_3_fill.odb flow/final.tcl $(STAMP_SETTINGS)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef &: $(FLOW_STAMPS)/6_final.sha
+	@$(call late_stage,6_final,final)
+
+# GDS
+# The kit has no layout of the SRAM macros, so their cells stay empty in the
+# GDS and the checks take them from their LEF.
+FLOW_CELL_GDS := $(foreach flavour,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+FLOW_EMPTY_CELLS := fake.*
+
+$(FLOW_STAMPS)/6_final_gds.sha: $(FLOW_DIR)/6_final.def FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/6_final.def flow/gds.py $(FLOW_LEFS) $(FLOW_CELL_GDS) \
+		--text "empty=$(FLOW_EMPTY_CELLS)"
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_STAMPS)/6_final_gds.sha
+	@echo "stage 6_final_gds"
+	@mkdir -p $(FLOW_LOGS)
+	@start=$$(date +%s); \
+	python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --top dsplane \
+		--technology $(FLOW_PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
+		$(addprefix --gds ,$(FLOW_CELL_GDS)) --allow-empty '$(FLOW_EMPTY_CELLS)' \
+		--out $@.partial > $(FLOW_LOGS)/6_final_gds.log 2>&1; status=$$?; \
+	echo "6_final_gds $$(( $$(date +%s) - start )) s" > $(FLOW_LOGS)/6_final_gds.time; \
+	cat $(FLOW_LOGS)/6_final_gds.log; test $$status -eq 0
+	@mv $@.partial $@
+
+# pictures of the routed block
+$(FLOW_STAMPS)/6_final_picture.sha: $(FLOW_DIR)/6_final.def FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
+
+$(FLOW_REPORTS)/6_final.png $(FLOW_REPORTS)/6_final_small.png &: $(FLOW_STAMPS)/6_final_picture.sha
+	@echo "pictures 6_final"
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def \
+		PICTURE_PNG=$(FLOW_REPORTS)/6_final.png PICTURE_WIDTH=1200 \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/6_final_picture.log 2>&1
+	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def \
+		PICTURE_PNG=$(FLOW_REPORTS)/6_final_small.png PICTURE_WIDTH=600 \
+		openroad -no_init -no_splash -exit flow/picture.tcl >> $(FLOW_LOGS)/6_final_picture.log 2>&1
+
+# hand-off views
+# Each timing model is written in a session of its own corner, from a copy of
+# the constraints without driving cells.
+VIEW_DIR := $(BUILD)/views
+VIEW_SDCS := $(VIEW_DIR)/dsplane_func.sdc $(VIEW_DIR)/dsplane_shift.sdc $(VIEW_DIR)/dsplane_common.sdc
+VIEW_MODEL_SDC := $(VIEW_DIR)/model/dsplane_func.sdc
+
+views: $(VIEW_DIR)/dsplane.gds $(VIEW_DIR)/dsplane.lef $(VIEW_DIR)/dsplane.v $(VIEW_DIR)/dsplane.spef \
+	$(VIEW_DIR)/dsplane_ss.lib $(VIEW_DIR)/dsplane_ff.lib $(VIEW_SDCS)
+
+$(VIEW_SDCS): $(VIEW_DIR)/%: constraints/%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/model/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_DIR)/model
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+$(VIEW_DIR)/dsplane.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/dsplane.spef: $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/dsplane.lef $(VIEW_DIR)/dsplane.v &: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@export VIEW_DIR=$(VIEW_DIR) VIEW=layout; $(call run_stage,views_layout,views)
+
+$(VIEW_DIR)/dsplane_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl $(FLOW_LATE) \
+		$(VIEW_MODEL_SDC) $(VIEW_DIR)/model/dsplane_common.sdc
+	@mkdir -p $(VIEW_DIR)
+	@export VIEW_DIR=$(VIEW_DIR) VIEW=$* VIEW_SDC=$(VIEW_MODEL_SDC); $(call run_stage,views_$*,views)
+
+# Every stage's layout against the approved list, the SLVT cap on the final
+# one, and the floorplan and scan targets on the routed block
+FLOW_CHECKED_STAGES := 4_cts 5_hold 6_2_route 6_3_fill 6_final
+
+check-stages: $(foreach stage,$(FLOW_CHECKED_STAGES),$(FLOW_DIR)/$(stage).odb) $(CELL_DIR)/approved.txt
+	@for stage in $(FLOW_CHECKED_STAGES); do \
+		echo "cell list: $$stage"; \
+		python3 scripts/check_cells.py $(FLOW_DIR)/$$stage.def --approved $(CELL_DIR)/approved.txt || exit 1; \
+	done
+	python3 scripts/slvt_share.py $(FLOW_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+		--floorplan-def $(FLOW_DIR)/1_floorplan.def --placed-def $(FLOW_DIR)/6_final.def \
+		--pin-order $(FLOW_DIR)/pin_order.txt --chains $(FLOW_DIR)/scan_chains.json \
+		$(addprefix --lef ,$(FLOW_LEFS))

@@ -3,13 +3,15 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
-BARS = {
-    "setup_wns_ps": ("setup", lambda value: value >= 0.0),
-    "hold_wns_ps": ("hold", lambda value: value >= 0.0),
-    "router_violations": ("drc", lambda value: value == 0),
-}
+# figure name -> (what, test); setup and hold cover every mode and corner of the stage
+BARS = [
+    (re.compile(r"setup_wns(_\w+)?_ps"), "setup", lambda value: value >= 0.0),
+    (re.compile(r"hold_wns(_\w+)?_ps"), "hold", lambda value: value >= 0.0),
+    (re.compile(r"(router_violations|shorts|opens|unrouted_nets|wiring_faults)"), "drc", lambda value: value == 0),
+]
 
 
 def read_report(path):
@@ -18,12 +20,17 @@ def read_report(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 2:
+        if len(fields) < 2:
             raise ValueError(f"{path}:{number}: unparsed line: {line!r}")
         try:
-            figures[fields[0]] = float(fields[1])
+            values = [float(field) for field in fields[1:]]
         except ValueError:
-            raise ValueError(f"{path}:{number}: not a number: {line!r}") from None
+            # notes such as the ports that got a buffer are printed, never held
+            if any(pattern.fullmatch(fields[0]) for pattern, _, _ in BARS) or fields[0].startswith("overflow_"):
+                raise ValueError(f"{path}:{number}: not a number: {line!r}") from None
+            values = fields[1:]
+        # a figure with several values (least, mean, most) is printed, not held
+        figures[fields[0]] = values[0] if len(values) == 1 else values
     return figures
 
 
@@ -44,6 +51,8 @@ def main():
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     parser.add_argument("--require", action="append", default=[],
                         help="a figure that the report must hold")
+    parser.add_argument("--skip", action="append", default=[], choices=["setup", "hold", "drc"],
+                        help="a bar that this stage is not held to yet")
     args = parser.parse_args()
 
     try:
@@ -61,7 +70,8 @@ def main():
             failures.append(f"{name} missing from {args.report}")
 
     # overflow per layer
-    overflow = {name: value for name, value in figures.items() if name.startswith("overflow_")}
+    overflow = {name: value for name, value in figures.items()
+                if name.startswith("overflow_") and not isinstance(value, list)}
     if any(value > 0 for value in overflow.values()):
         key = f"flow_overflow_{args.stage}"
         misses.add(key)
@@ -69,14 +79,17 @@ def main():
         if key not in pending:
             failures.append(f"global-route overflow {total:g} and no pending row {key}")
 
-    for name, (what, passes) in BARS.items():
-        if name not in figures:
+    for name, value in figures.items():
+        if isinstance(value, list):
             continue
-        key = f"flow_{what}_{args.stage}"
-        if not passes(figures[name]):
-            misses.add(key)
-            if key not in pending:
-                failures.append(f"{name} {figures[name]:g} and no pending row {key}")
+        for pattern, what, passes in BARS:
+            if not pattern.fullmatch(name) or what in args.skip:
+                continue
+            key = f"flow_{what}_{args.stage}"
+            if not passes(value):
+                misses.add(key)
+                if key not in pending:
+                    failures.append(f"{name} {value:g} and no pending row {key}")
 
     # stale rows of this stage
     prefix_rows = {key for key in pending if key.startswith("flow_") and key.endswith(f"_{args.stage}")}
@@ -84,7 +97,8 @@ def main():
         failures.append(f"pending row {key} lists nothing that fails: remove it")
 
     for name in sorted(figures):
-        print(f"{name} {figures[name]:g}")
+        values = figures[name] if isinstance(figures[name], list) else [figures[name]]
+        print(name, " ".join(value if isinstance(value, str) else f"{value:g}" for value in values))
     for failure in failures:
         print(f"FAIL {failure}")
     print("flow gate", args.stage, "FAIL" if failures else "PASS")

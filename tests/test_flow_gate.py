@@ -42,6 +42,26 @@ def test_stale_row_fails():
     assert code == 1 and "remove it" in out, out
 
 
+def test_corner_keys_are_held():
+    code, out = run("setup_wns_ss_ps 3.0\nhold_wns_ff_ps -2.0\n", "")
+    assert code == 1 and "flow_hold_place" in out, out
+
+
+def test_before_figures_are_not_held():
+    code, out = run("before_hold_wns_ss_ps -40.0\nhold_wns_ss_ps 1.0\n", "")
+    assert code == 0, out
+
+
+def test_skipped_bar_is_not_held():
+    code, out = run("hold_wns_ss_ps -40.0\n", "", "--skip", "hold")
+    assert code == 0, out
+
+
+def test_router_shorts_fail():
+    code, out = run("router_violations 0\nshorts 3\n", "")
+    assert code == 1 and "flow_drc_place" in out, out
+
+
 def test_overflow_fails():
     code, out = run("setup_wns_ps 2.0\noverflow_M4 12\n", "")
     assert code == 1 and "overflow" in out, out
@@ -50,6 +70,11 @@ def test_overflow_fails():
 def test_unparsed_line_fails():
     code, out = run("setup_wns_ps\n", "")
     assert code == 1 and "unparsed" in out, out
+
+
+def test_text_in_a_held_figure_fails():
+    code, out = run("setup_wns_ss_ps none\n", "")
+    assert code == 1 and "not a number" in out, out
 
 
 def test_missing_figure_fails():
