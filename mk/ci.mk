@@ -38,3 +38,8 @@ test-early: test-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early -j $(THREADS)
 
 test-equiv: eqcheck-synth eqcheck-final
+
+# The whole block from the RTL to GDS and its views, then every sign-off check.
+.PHONY: signoff
+signoff: final gds views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/dsplane -j $(THREADS)

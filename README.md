@@ -96,4 +96,27 @@ Everything that names those four tools stays in `tools/`.
 
 ## Open items
 
-OPEN_ITEMS
+The block is not signed off. What stands between it and SIGNOFF PASS:
+
+- **No whole sign-off run on the current netlist yet.** S1 ran on an earlier synthesis
+  of the same design. Its misses were DRC markers on the power grid (280 of M6.W.2 and
+  63 of V7.M7.EN.1), a -35.4 ps removal miss in `shift` on the register-domain reset
+  synchronizer, 25 scan-enable buffer inputs over the slew limit at SS, two west
+  inputs (`pk_in_valid`, `pk_out_ready`) without a port buffer, and no
+  `runs/signoff.csv` for the record check. The bench, coverage, mutant and gate-level
+  failures of S1 came from one bench check and are gone on the current RTL.
+- **Own scripts not written yet:** the scan-shift simulation through every chain and
+  the short four-state simulation after reset that checks every control output. The
+  four-state simulator runs every bench run (`make sim-poppy`) and all pass, which is
+  not the same check.
+- **Mutant survivors** (the bars pass, 200 s in run F1), each still wanting a better
+  test: the compactor's `sum_valid` reset, the reset bypass's pin input in scan mode,
+  the register port's `core_busy` when a request is seen, and the pl_out FIFO's
+  clock-gate enable on a push.
+- **8 lanes:** the split latency reaches 11 cycles in the interface's worst case
+  (`signoff/pending`, `lanes8_split_latency`). The built size is 16 lanes.
+- **Locked limits:** `cells = 156000` is twice the planned size, and the goals'
+  comment speaks of a metadata hit where the requirements ask for the rate on misses.
+  Both stand in `signoff/pending` under the project's own keys.
+- The hold repair grows the block from 75,575 placed instances to 90,465 after routing.
+- The RTL is not frozen, so the outline still follows the synthesized area.
