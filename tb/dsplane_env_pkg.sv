@@ -149,6 +149,7 @@ package dsplane_env_pkg;
     // reset pins, which the test module drives
     bit rst_n = 1'b1;
     bit reg_rst_n = 1'b1;
+    bit scan_mode = 1'b0;
     event reset_change;
     random_source random = new;
     l2_slice l2 = new;
@@ -182,6 +183,11 @@ package dsplane_env_pkg;
     function void drive_resets(bit core, bit register);
       rst_n = core;
       reg_rst_n = register;
+      -> reset_change;
+    endfunction
+
+    function void drive_scan_mode(bit value);
+      scan_mode = value;
       -> reset_change;
     endfunction
 

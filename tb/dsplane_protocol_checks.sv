@@ -64,8 +64,9 @@ module dsplane_protocol_checks (
         else env.board.error("control output unknown after reset");
     end
 
-    // quiet in reset and for three edges after it
-    if (reset_seen && ((!rst_n && low_edges >= 2) || (rst_n && high_edges <= 3))) begin
+    // Quiet in reset and for three edges after it. With scan_mode at 1 the reset skips
+    // its synchronizer, so the block may leave it at the first edge.
+    if (reset_seen && ((!rst_n && low_edges >= 2) || (rst_n && high_edges <= 3 && !env.scan_mode))) begin
       assert (!(pk_cmd_ready || pk_in_ready || pk_out_valid || pl_cmd_valid || pl_out_valid ||
                 pl_in_ready || pl_rsp_ready))
         else env.board.error($sformatf("ready or valid output high %s", rst_n ?
@@ -137,7 +138,7 @@ module dsplane_protocol_checks (
     if (!reg_rst_n) begin
       reg_low_edges++;
       reg_reset_seen = 1'b1;
-      if (reg_low_edges >= 2)
+      if (reg_low_edges >= 2 || env.scan_mode)
         assert (reg_ack == 1'b0)
           else env.board.error("reg_ack high in register reset");
       ack_held = 1'b0;

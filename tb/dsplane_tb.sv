@@ -41,6 +41,12 @@ module dsplane_tb;
   logic rst_n;
   logic reg_rst_n;
 
+  // scan_mode only, scan_en stays 0
+  logic scan_mode = 1'b0;
+
+  always @(env.reset_change)
+    scan_mode = env.scan_mode;
+
   logic pk_cmd_valid;
   logic pk_cmd_ready;
   logic pk_cmd_op;
@@ -116,7 +122,7 @@ module dsplane_tb;
     .reg_wdata     (reg_wdata),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );

@@ -983,6 +983,15 @@ package dsplane_tests_pkg;
           program_surface(surface);
         end
       end
+
+      // pl_out held nearly always, so the line FIFO stays full while its pointers go round
+      $display("backpressure: pl_out nearly always held");
+      env.pl_out_stall_percent = 90;
+      for (int k = 0; k < 80; k++)
+        void'(split(pool_tile(k % POOL), random_exceptions()));
+      wait_idle(60000, "splits with pl_out held");
+      env.pl_out_stall_percent = 40;
+
       first = env.board.history.size();
       for (int k = 0; k < POOL; k++)
         merge(pool_tile(k));
@@ -1163,13 +1172,98 @@ package dsplane_tests_pkg;
       end
     endtask
 
+    // A core reset in each cycle after a split's fourth beat, so that it meets the tile
+    // in every stage of compaction. Nothing of the dropped tile may reach the plane side.
+    task automatic compaction_resets();
+      localparam bit [23:0] FIRST = 24'h00C000;
+      $display("reset core: in each of 16 cycles after a split's fourth beat");
+      for (int when = 0; when < 16; when++) begin
+        program_surface(SURFACE_MAIN);
+        init_records(FIRST + 24'(when), 1);
+        void'(split(FIRST + 24'(when), 1 + env.random.below(64)));
+        while (env.pk_beats.size() > 0)
+          @(env.clk_edge);
+        repeat (when) @(env.clk_edge);
+        core_reset(32, 1'b0);
+        wait_idle(4000, "after a reset in compaction");
+      end
+      recover(SURFACE_MAIN, "after resets in compaction");
+      check_traffic(FIRST + 24'd32, "after resets in compaction");
+    endtask
+
+    // With scan_mode at 1 each reset follows its pin, so reg_ack falls with reg_rst_n even
+    // while the core still holds its acknowledge. The protocol checks watch reg_ack.
+    task automatic scan_mode_resets();
+      $display("reset register: with scan_mode at 1");
+      wait_idle(20000, "before scan mode");
+      env.drive_scan_mode(1'b1);
+      cycles(8);
+      env.reg_requests.push_back('{1'b0, REG_FORMAT, 32'h0});
+      wait_registers(2000, "read in scan mode");
+      #0.5;
+      env.drive_resets(env.rst_n, 1'b0);
+      #16.05;
+      env.drive_resets(env.rst_n, 1'b1);
+      cycles(20);
+      core_reset(32, 1'b0);
+      recover(SURFACE_MAIN, "after resets in scan mode");
+      check_traffic(24'h00B100, "in scan mode");
+      env.drive_scan_mode(1'b0);
+      cycles(8);
+      check_traffic(24'h00B101, "after scan mode");
+    endtask
+
+    // A write held off by pk_out is cut by a register reset, and a different write takes
+    // its place. That one must wait for the core to finish the first, so that its own
+    // value is applied rather than being acknowledged by the first write's completion.
+    task automatic held_write_reset();
+      localparam bit [23:0] FIRST = 24'h00B000;
+      bit [31:0] moved = SURFACE_MAIN.depth_base + 32'h0010_0000;
+      $display("reset register: in a write held off by pk_out, then a different write");
+      program_surface(SURFACE_MAIN);
+      init_records(FIRST, 4);
+      for (int k = 0; k < 4; k++)
+        void'(split(FIRST + 24'(k), 1 + env.random.below(64)));
+      wait_idle(4000, "splits before a held write");
+      env.pk_out_hold = 1'b1;
+      for (int k = 0; k < 4; k++)
+        merge(FIRST + 24'(k));
+      cycles(20);
+      env.reg_requests.push_back('{1'b1, REG_DEPTH_BASE, SURFACE_MAIN.depth_base});
+      while (!env.reg_requesting)
+        @(env.reg_edge);
+      cycles(60);
+      @(env.reg_edge);
+      #0.5;
+      env.drive_resets(env.rst_n, 1'b0);
+      #16.05;
+      env.reg_requests[0].data = moved;
+      env.board.registers[$].data = moved;
+      env.drive_resets(env.rst_n, 1'b1);
+      cycles(200);
+      if (env.reg_requests.size() == 0)
+        env.board.error("write after a register reset acknowledged while the first write was held");
+      env.pk_out_hold = 1'b0;
+      wait_registers(4000, "write after a register reset");
+      expect_register(REG_DEPTH_BASE, moved, "write after a register reset in a held write");
+      wait_idle(4000, "merges behind a held write");
+      reg_write(REG_DEPTH_BASE, SURFACE_MAIN.depth_base);
+      check_traffic(FIRST + 24'd8, "after a held write");
+    endtask
+
     task automatic run_reset(reset_kind_t kind);
       program_surface(SURFACE_MAIN);
       random_point_resets(kind, 4);
       handshake_resets(kind);
       flush_reset(kind);
-      if (kind == CORE_RESET)
+      if (kind == CORE_RESET) begin
         mid_tile_resets();
+        compaction_resets();
+      end
+      if (kind == REGISTER_RESET) begin
+        held_write_reset();
+        scan_mode_resets();
+      end
     endtask
 
     task automatic run();
