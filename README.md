@@ -109,10 +109,11 @@ The block is not signed off. What stands between it and SIGNOFF PASS:
   the short four-state simulation after reset that checks every control output. The
   four-state simulator runs every bench run (`make sim-poppy`) and all pass, which is
   not the same check.
-- **Mutant survivors** (the bars pass, 200 s in run F1), each still wanting a better
-  test: the compactor's `sum_valid` reset, the reset bypass's pin input in scan mode,
-  the register port's `core_busy` when a request is seen, and the pl_out FIFO's
-  clock-gate enable on a push.
+- **One mutant survivor** (the bars pass; 206 s on the current bench): the core reset
+  of the compactor's `sum_valid`. A test in `reset_core` resets the core in every cycle
+  of a split's compaction, and the mutant still passes it, because every consumer of
+  that bit is held in reset for the same cycles at the minimum reset length. It stays
+  listed as a survivor.
 - **8 lanes:** the split latency reaches 11 cycles in the interface's worst case
   (`signoff/pending`, `lanes8_split_latency`). The built size is 16 lanes.
 - **Locked limits:** `cells = 156000` is twice the planned size, and the goals'
