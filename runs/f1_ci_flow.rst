@@ -41,10 +41,20 @@ open or short. Every stage's netlist holds only approved cells, the final SLVT s
 placed DEF passed sdc, constrained, exceptions and taps, and both equivalence proofs
 (synthesized and final netlist against the RTL) ended EQUIVALENT in about 20 s.
 
-The placement miss is the one that P1 left after the scan-port fix, now at -46 ps
-(``u_split_ctrl`` into the split banks' read pins), and the repair after the tree closes
-it, so it stands in ``signoff/pending`` as ``flow_setup_place`` rather than as an RTL
-change. Hold repair added about 7,900 buffers, so placed instances grow from 75,575 to
+The placement miss moved from P1's split read enables to the merge banks' write
+enables, at -46 ps. It holds no logic: ``u_merge_ctrl.return_valid`` reaches
+``u_merge_stage.u_bank_7/wen_in`` through four repair buffers on a long wire to the east
+end of the south row, with a 276 ps slew at one inverter::
+
+    u_merge_ctrl.return_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)   104.9
+    rebuffer4676/Y (INVx1_ASAP7_75t_R)                             453.9
+    rebuffer4935/Y (BUFx4_ASAP7_75t_R)                             608.5
+    u_merge_stage.u_bank_7/wen_in (fakeregfile_128x64)             689.0
+                                                           -46.0   slack (VIOLATED)
+
+That is 10 ps beyond the aim of 5% of the period at placement. The repair after the
+tree closes it (+21.6 ps), so it stands in ``signoff/pending`` as ``flow_setup_place``.
+The RTL fix, a write-enable register beside each bank row, was not made in this run. Hold repair added about 7,900 buffers, so placed instances grow from 75,575 to
 90,465, against the planned size of about 78,000 at placement.
 
 The four mutant survivors of this run's ``mutants`` check are listed in the README.
