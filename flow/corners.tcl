@@ -76,7 +76,7 @@ proc repair_design_with_scan_enable {} {
 
 # Every port that switches keeps a buffer of its own next to its pin. Setup
 # repair can take an input's buffer out, so missing ones are put back, and
-# every port net is held so that later repairs leave the buffers in place.
+# the port nets are held so that later repairs leave the buffers in place.
 proc keep_port_buffers {buffer_cell} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -102,6 +102,11 @@ proc keep_port_buffers {buffer_cell} {
         insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer \
           -net_name port_net
         lappend added [$bterm getName]
+      }
+      # An input that fans out to several buffers, such as the root of the
+      # scan enable tree, stays free for design repair.
+      if {[llength [$net getITerms]] > 1} {
+        continue
       }
     }
     set_dont_touch [get_nets [$net getName]]
