@@ -49,3 +49,13 @@ estimates.
      - router 0, deck not run
      - 14,988 placed
      - `f1_ci_flow.rst <f1_ci_flow.rst>`__
+   * - S2
+     - as F1, layout at 2de3f2f
+     - sign-off routing, slack, electrical
+     - +19.6
+     - 0
+     - +1.9 at FF
+     - 0
+     - router 0, deck not run
+     - as F1
+     - `s2_timing_checks.rst <s2_timing_checks.rst>`__

@@ -22,16 +22,18 @@ figures and are summarized below.
 ## Targets and results
 
 Figures come from run F1 (the CI flow on commit 90bf808: synthesis, layout through
-GDS and the flow's own timing) and from S1 (the first whole sign-off run, on an earlier
-synthesis of the same RTL before the output FIFO and reset bypass changes). Figures that
+GDS and the flow's own timing), from S2 (the sign-off command's routing, slack and
+electrical checks on the same netlist laid out at commit 2de3f2f) and from S1 (the
+first whole sign-off run, on an earlier synthesis before the output FIFO and reset
+bypass changes). Figures that
 rest on the SRAM macros use their typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 714 ps, WNS at least 0 | +21.6 ps (flow); +28.6 ps (sign-off) | F1; S1 |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | +3.2 ps at FF (flow); +2.5 ps at FF (sign-off) | F1; S1 |
-| scan shift, 100 MHz | at least 0 | setup +448 ps, hold +3.2 ps (flow); removal -35.4 ps on the register reset synchronizer (sign-off) | F1; S1 |
-| register clock | 250 MHz | met in both modes | S1 |
+| core clock, setup at SS 0.63 V 100 C | 714 ps, WNS at least 0 | +19.6 ps (sign-off, extracted) | S2 |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +1.9 ps at FF, +22.5 ps at SS (sign-off) | S2 |
+| scan shift, 100 MHz | at least 0 | setup +452 ps, hold +1.9 ps, removal +41 ps (sign-off) | S2 |
+| register clock | 250 MHz | met in both modes | S2 |
 | split tile rate, every tile missing | at most 64/LANES = 4 cycles | 4.0 cycles | bench, S1 |
 | merge tile rate | at most 4 cycles | 4.0 cycles | bench, S1 |
 | mixed rate, slower direction | at most 128/LANES = 8 cycles | 7.23 cycles | bench, S1 |
@@ -43,7 +45,8 @@ rest on the SRAM macros use their typical-only views and are estimates.
 | SLVT share | at most 32% | 4.8% | F1 |
 | outline | 2:1, long edge west, 58% | 128.79 x 257.58 um, 57.6% at floorplan | F1 |
 | static IR drop per rail | at most 3% | VDD 0.81%, VSS 1.18% (estimate) | S1 |
-| router violations, opens, shorts | 0 | 0, 0, 0 | F1 |
+| router violations, opens, shorts | 0 | 0, 0, 0 | F1, S2 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all met, both modes, every corner | S2 |
 | DRC (kit deck) | no class beyond a stock block's | 343 markers on the power grid (M6 width, V7 enclosure) | S1 |
 | LVS | clean | clean | S1 |
 | power, workload at TT | none | 205 mW, 167 mW of it in the macro views (estimate) | S1 |
@@ -98,13 +101,13 @@ Everything that names those four tools stays in `tools/`.
 
 The block is not signed off. What stands between it and SIGNOFF PASS:
 
-- **No whole sign-off run on the current netlist yet.** S1 ran on an earlier synthesis
-  of the same design. Its misses were DRC markers on the power grid (280 of M6.W.2 and
-  63 of V7.M7.EN.1), a -35.4 ps removal miss in `shift` on the register-domain reset
-  synchronizer, 25 scan-enable buffer inputs over the slew limit at SS, two west
-  inputs (`pk_in_valid`, `pk_out_ready`) without a port buffer, and no
-  `runs/signoff.csv` for the record check. The bench, coverage, mutant and gate-level
-  failures of S1 came from one bench check and are gone on the current RTL.
+- **No whole sign-off run on the current netlist yet.** S2 ran the routing, slack and
+  electrical checks on it, and they pass. S1, on an earlier synthesis, also failed DRC
+  with markers on the power grid (280 of M6.W.2 and 63 of V7.M7.EN.1), which the grid
+  script has not been changed for, and had no `runs/signoff.csv` for the record check.
+  Its removal miss in `shift`, the scan-enable slew and the two missing port buffers are
+  fixed (S2). Its bench, coverage, mutant and gate-level failures came from one bench
+  check and are gone on the current RTL.
 - **Own scripts not written yet:** the scan-shift simulation through every chain and
   the short four-state simulation after reset that checks every control output. The
   four-state simulator runs every bench run (`make sim-poppy`) and all pass, which is
