@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] route_checks.tcl]
 
 load_tree_stage 5_hold
 set_routing_layers -clock M4-$max_signal_layer
@@ -11,7 +12,11 @@ set_routing_layers -clock M4-$max_signal_layer
 set congestion_report $report_dir/6_1_global_route_congestion.rpt
 file delete $congestion_report
 if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
-  error "global route overflows, see $congestion_report: $message"
+  error "global route failed, see $congestion_report: $message"
+}
+set overflow [congestion_count $congestion_report]
+if {$overflow > 0} {
+  error "global route overflows in $overflow grid cells, see $congestion_report"
 }
 
 # Repair on the global routes
@@ -26,6 +31,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+set overflow [congestion_count $congestion_report]
+if {$overflow > 0} {
+  error "global route overflows in $overflow grid cells after the repair, see $congestion_report"
+}
 
 estimate_parasitics -global_routing
 set after [slack_figures]

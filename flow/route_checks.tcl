@@ -30,3 +30,20 @@ proc unrouted_nets {} {
   return $count
 }
 
+
+# Overflowing grid cells of the global route. The router writes its congestion
+# report only where demand exceeds capacity, so a missing report counts none.
+proc congestion_count {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set count 0
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}

@@ -154,7 +154,8 @@ $(FLOW_DIR)/5_hold.odb: $(FLOW_STAMPS)/5_hold.sha
 
 # global route
 $(FLOW_STAMPS)/6_1_global_route.sha: $(FLOW_DIR)/5_hold.odb FORCE
-	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_DIR)/5_hold.odb flow/global_route.tcl $(STAMP_SETTINGS)
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) flow/route_checks.tcl $(FLOW_DIR)/5_hold.odb \
+		flow/global_route.tcl $(STAMP_SETTINGS)
 
 $(FLOW_DIR)/6_1_global_route.odb: $(FLOW_STAMPS)/6_1_global_route.sha
 	@$(call late_stage,6_1_global_route,global_route)
