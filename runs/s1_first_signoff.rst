@@ -51,7 +51,9 @@ Causes and what followed:
   synthesis (665 registers of the output FIFO and the split control), and ``crossings``
   still saw the old reset bypass that synthesis had folded into one complex gate. Both
   are rerun on the current netlist.
-- The DRC markers lie on the power grid's wide M6 shapes and their V7 enclosures. The
+- The DRC markers lie on the power grid: the via stacks from the M5 straps up to the
+  2.0 um M8 straps leave M6 and M7 landing pads as tall as the strap, over M6's 640 nm
+  width limit, with the V7 enclosure markers beside them. The
   scan-enable tree left 25 buffer inputs over the slew limit at SS, and two west inputs
   reached logic without a port buffer. These went to the flow.
 - The removal miss in ``shift`` is on the two asynchronous flops of the register-domain
