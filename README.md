@@ -12,7 +12,7 @@ restricted cell list, at 1.40 GHz.
 
 <img src="runs/layout.png" alt="routed dsplane, split banks along the north edge, merge banks along the south edge, tables on the east edge" width="160">
 
-The routed block (run S2): split staging banks along the north edge, merge banks along
+The routed block (run F1): split staging banks along the north edge, merge banks along
 the south edge, the two metadata tables at mid-height on the east edge, and the
 2,508 west pins of the L2 slice interface on the long west edge.
 
