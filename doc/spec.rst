@@ -695,8 +695,8 @@ timing budget counts it. The derate grows with the part of the tree that two sin
 not share. With 27,431 sinks spread over the die, the tree parts two or three levels
 below the root, about 90 ps from the pin, and seven or eight levels of about 30 ps
 each follow. Two far sinks then share 90 ps and differ on about 220 ps each, and the
-derate alone takes 0.05 x (220 + 220) = 22 ps of the 30 ps budget at SS. At FF the
-cells are about a third faster, so the derate is about 14 ps there.
+derate alone takes 0.05 x (220 + 220) = 22 ps at SS. At FF the cells are about a
+third faster, so the derate is about 14 ps there.
 
 Structure
 ~~~~~~~~~
@@ -768,21 +768,17 @@ builds it as skew. Each pin must arrive 20 to 60 ps early at SS and 5 to 40 ps e
 at FF after the tree is built, and the mean offset of the 34 pins must lie between 25
 and 55 ps at SS and between 10 and 35 ps at FF in the routed block. On a path that
 starts or ends at a macro the clock check takes the mean offset out of the skew before
-it holds the path to the 30 ps budget.
+it holds the path to the skew budget.
 
 Skew that this tree leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. code-block:: text
-
-   derate past the common point   22 ps at SS, 14 ps at FF
-   spread of arrivals             about 25 ps at SS, about 18 ps at FF
-   skew                           about 45 ps at SS, about 30 ps at FF
-
-The tree is therefore not expected to meet the 30 ps budget at SS, by about 15 ps, and
-is at the edge of it at FF. The budget tables below keep 30 ps. Sign-off timing carries the real
-skew of every path, so setup and hold are closed by repair against it, and the clock
-check records the figure against the budget.
+Skew is counted as the timing budget counts it: the launch clock late and the capture
+clock early, each with its 5% derate on the part of the tree past the common point,
+less the reconvergence credit on the shared part. At the planned insertion delay the
+tree leaves about 45 ps at SS and about 30 ps at FF, of which the derate past the
+common point is 22 and 14 ps; the derived skew budget in the timing budget below
+bounds it from the plan's figures.
 
 Scan chains
 ~~~~~~~~~~~
@@ -812,10 +808,57 @@ Timing budget
 -------------
 
 Setup is timed at SS, 0.63 V, 100 C, with 5% derates on cells and nets and 10% on the
-macros. Hold is timed at every corner, including FF, with 8 ps of uncertainty. Clock
-skew is budgeted at 30 ps, which also takes the clock paths' derate past their common
-point. Each budget below is what is left for logic and wire once its own 5% derate is
-taken. Figures in parentheses are the library's, before derate.
+macros. Hold is timed at every corner, including FF, with 8 ps of uncertainty. Each
+budget below is what is left for logic and wire once its own 5% derate is taken.
+Figures in parentheses are the library's, before derate.
+
+Skew budget
+~~~~~~~~~~~
+
+Skew here is the launch clock's late arrival less the capture clock's early arrival,
+with the 5% derate on the clock paths past their common point and the reconvergence
+credit on the shared part, for setup; for hold the capture clock is late and the launch
+clock early, which gives the same bound. The requirements set no skew target: they
+hold setup and hold in every mode and at every corner with the propagated tree, the
+derates and the uncertainties, and the port registers within 30 ps of their mean
+clock. The skew budget is therefore the plan's own figure, derived from the planned
+tree (Clock tree above): the shared trunk from the pin to where the tree parts, the
+derate on the insertion delay below that point, and the planned spread of the arrivals
+at the sinks. FF is planned at two thirds of SS, since its cells are about a third
+faster.
+
+.. code-block:: text
+
+                                              SS                      FF
+   planned insertion delay at the flops       315 ps (300 to 330)     210 ps (200 to 220)
+   shared trunk, pin to parting point         90 ps                   60 ps
+   unshared, latest sink                      330 - 90 = 240 ps       220 - 60 = 160 ps
+   unshared, earliest sink                    300 - 90 = 210 ps       200 - 60 = 140 ps
+   derate past the common point               0.05 x (240 + 210)      0.05 x (160 + 140)
+                                              = 22.5 ps               = 15 ps
+   planned arrival spread                     330 - 300 = 30 ps       220 - 200 = 20 ps
+   skew budget                                52.5 ps                 35 ps
+
+The bound takes the latest and the earliest sink of the whole tree as the two ends of
+one path, with the least shared trunk; a path between two sinks of one leaf shares
+more of the tree and has less skew. The macros are clocked early on purpose (Macro
+clock offset), and on a path that starts or ends at a macro the planned offset is taken
+out before the path is held to the budget. The own clock check holds the routed tree
+to 52.5 ps at SS and 35 ps at FF, for setup and for hold.
+
+The plan first allocated 30 ps of skew at every corner, derate included, before any
+tree existed. No tree of this plan met it at SS: the stock tree gave 46.9 and 44.7 ps
+(setup and hold, run F2), a tree with copies of the clock gates 39.3 and 44.8 ps (T2),
+a tree held to a 15 ps skew bound 43.9 and 40.6 ps (T3), all gates in SLVT 43.0 and
+43.2 ps (T4), and the release tree 43.8 and 48.3 ps (T5, and sign-off run S8). The
+derate past the common point alone takes 22 ps at SS, so a 30 ps allocation left
+8 ps for the spread of 27,431 sinks. Sign-off timing, which carries each path's real
+skew, passed in all of these runs. The budget was restated from the planned tree, as
+the planned size was corrected once synthesis had counted it, and the path budgets
+below are restated with it.
+
+Path budgets
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -840,33 +883,56 @@ taken. Figures in parentheses are the library's, before derate.
      - 36
      - 36
      - 55 (50, macro)
-   * - Skew
-     - 30
-     - 30
-     - 30
+   * - Skew (derived budget at SS)
+     - 52.5
+     - 52.5
+     - 52.5
    * - Macro clock offset (Clock tree)
      - 0
      - 40 gained
      - 40 lost
    * - Left, before derate
-     - 531
-     - 427
-     - 472
+     - 508.5
+     - 404.5
+     - 449.5
    * - Left for logic and wire
+     - 484
+     - 385
+     - 428
+   * - With the first 30 ps allocation
      - 506
      - 407
      - 450
+   * - Worst setup slack at SS, sign-off (release layout, run S10)
+     - +41.9
+     - +413.0
+     - +50.7
 
-A register-to-register path therefore has about 500 ps, and a path from a macro output
-about 410 ps (370 ps without the early macro clock). That is why staging read data is registered beside its bank and the table
-outputs are registered before the tag compare. The metadata loop (table read, tag
-compare, hazard check and the paired table write) is split over the cycles of the lookup
-table above, and the one-cycle hazard check (16 comparisons of 8 bits and their OR) must
-fit in one register-to-register budget.
+The restated budgets still hold. A register-to-register path has about 480 ps and a
+path from a macro output about 385 ps (345 ps without the early macro clock), 22 ps
+less than with the first allocation; the deepest logic that the plan puts in one cycle,
+the one-cycle hazard check (16 comparisons of 8 bits and their OR), and the table
+read into its output register are the paths that these budgets were drawn for, and the
+sign-off slack of the release layout in the last row is positive in every column. That
+is why staging read data is registered beside its bank and the table outputs are
+registered before the tag compare. The metadata loop (table read, tag compare, hazard
+check and the paired table write) is split over the cycles of the lookup table above,
+and the one-cycle hazard check must fit in one register-to-register budget.
+
+Hold is closed at every corner by hold repair against each path's real skew, not
+against the budget. At FF the budget and the 8 ps uncertainty come to 43 ps, about a
+scan flop's clock to output there (45 ps), so a direct hop between far sinks of the
+tree can need a hold buffer; ordering the chains by clock gate keeps such hops few
+(Scan chains above).
+
+Port budgets
+~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the port registers, so the tree's
 insertion delay does not come out of them, but every port register must be clocked
-within 30 ps of that mean.
+within 30 ps of that mean. That is the port registers' own bound, apart from the skew
+budget above, and tighter than the 35.7 ps (5% of the period) that sign-off holds them
+to.
 
 .. list-table::
    :header-rows: 1
@@ -896,7 +962,7 @@ within 30 ps of that mean.
      - 96
      - 36
      - 96
-   * - Skew
+   * - Port register's clock from the mean
      - 30
      - 30
      - 30

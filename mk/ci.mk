@@ -57,10 +57,15 @@ test-own: test-flow
 # the own checks and the view checks, each of which runs even when one before it
 # fails. SIGNOFF_FLAGS passes --record or --release to the sign-off run.
 SIGNOFF_FLAGS ?=
+# The sign-off run gets THREADS cores, but never all of the machine's: its timing
+# audit is one long single-threaded session, and is kept a core of its own.
+CORES := $(shell nproc)
+SIGNOFF_JOBS ?= $(shell t=$(THREADS); c=$(CORES); if [ $$t -ge $$c ]; then t=$$((c - 1)); fi; \
+	if [ $$t -lt 1 ]; then t=1; fi; echo $$t)
 .PHONY: signoff
 signoff: final gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status

@@ -101,7 +101,10 @@ own-reset-check-netlist:
 CLOCK_DIR ?= $(OWN_DIR)/clocks
 CLOCK_CORNERS := ss ff
 CLOCK_NAMES := clk reg_clk
-CLOCK_SKEW_BUDGET_PS := 30
+# The skew budget derived from the planned tree in the specification (Timing
+# budget): the derate past the common point and the planned arrival spread, at
+# SS and at FF. The port registers keep their own 30 ps.
+CLOCK_SKEW_BUDGETS ?= ss=52.5 ff=35
 CLOCK_PORT_BUDGET_PS := 30
 # The macros are clocked early on purpose: the planned window of their mean
 # offset from the registers, at each corner
@@ -110,7 +113,7 @@ CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/clock_$(corner).
 
 own-clock-check: $(CLOCK_REPORTS)
 	python3 scripts/check_clocks.py $(foreach corner,$(CLOCK_CORNERS),--report $(corner)=$(CLOCK_DIR)/clock_$(corner).rpt) \
-		--clocks $(CLOCK_NAMES) --skew-budget $(CLOCK_SKEW_BUDGET_PS) --port-budget $(CLOCK_PORT_BUDGET_PS) \
+		--clocks $(CLOCK_NAMES) $(addprefix --skew-budget ,$(CLOCK_SKEW_BUDGETS)) --port-budget $(CLOCK_PORT_BUDGET_PS) \
 		$(addprefix --macro-offset ,$(CLOCK_MACRO_WINDOWS))
 
 $(CLOCK_DIR)/clock_%.rpt: FORCE

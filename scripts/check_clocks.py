@@ -60,11 +60,25 @@ def main():
     parser.add_argument("--report", action="append", required=True, metavar="CORNER=PATH",
                         help="a report of flow/clock_report.tcl")
     parser.add_argument("--clocks", nargs="+", required=True)
-    parser.add_argument("--skew-budget", type=float, required=True, help="ps")
+    parser.add_argument("--skew-budget", action="append", required=True, metavar="[CORNER=]PS",
+                        help="skew budget in ps, for every corner or, as CORNER=PS, for one; "
+                             "a corner's own budget goes before the general one")
     parser.add_argument("--port-budget", type=float, required=True, help="ps")
     parser.add_argument("--macro-offset", action="append", default=[], metavar="CLOCK:CORNER=LOW:HIGH",
                         help="planned window of the macros' mean clock offset from the registers, ps")
     args = parser.parse_args()
+
+    budgets = {}
+    for item in args.skew_budget:
+        match = re.fullmatch(rf"(?:(\S+)=)?({NUMBER})", item)
+        if not match:
+            print(f"clock check: --skew-budget {item}: expected PS or CORNER=PS", file=sys.stderr)
+            sys.exit(2)
+        corner, value = match.groups()
+        if corner in budgets:
+            print(f"clock check: --skew-budget given twice for {corner or 'every corner'}", file=sys.stderr)
+            sys.exit(2)
+        budgets[corner] = float(value)
 
     windows = {}
     for item in args.macro_offset:
@@ -77,12 +91,17 @@ def main():
 
     failures = []
     rows = []
+    used_budgets = {}
     try:
         for item in args.report:
             corner, separator, path = item.partition("=")
             if not separator or not corner or not path:
                 raise ReportError(f"--report {item}: expected CORNER=PATH")
             figures = read_report(corner, path, args.clocks)
+            budget = budgets.get(corner, budgets.get(None))
+            if budget is None:
+                raise ReportError(f"no skew budget for corner {corner}")
+            used_budgets[corner] = budget
             for clock in args.clocks:
                 early, mean, late = (float(value) for value in figures[clock, "latency"])
                 spread = float(figures[clock, "sink_spread"][0])
@@ -101,16 +120,16 @@ def main():
                     if not window[0] <= macro <= window[1]:
                         failures.append(f"{clock} {corner}: macro clock offset {macro:+.1f} ps outside the "
                                         f"planned {window[0]:+g} to {window[1]:+g} ps")
-                elif macro is not None and abs(macro) > args.skew_budget:
+                elif macro is not None and abs(macro) > budget:
                     failures.append(f"{clock} {corner}: macro clock offset {macro:+.1f} ps is unplanned "
-                                    f"and over {args.skew_budget:g} ps")
+                                    f"and over {budget:g} ps")
                 if count == 0:
                     failures.append(f"{clock} {corner}: no port registers")
-                if setup > args.skew_budget:
-                    failures.append(f"{clock} {corner}: setup skew {setup:.1f} ps over {args.skew_budget:g} ps, "
+                if setup > budget:
+                    failures.append(f"{clock} {corner}: setup skew {setup:.1f} ps over {budget:g} ps, "
                                     f"{setup_from} to {setup_to}")
-                if hold > args.skew_budget:
-                    failures.append(f"{clock} {corner}: hold skew {hold:.1f} ps over {args.skew_budget:g} ps, "
+                if hold > budget:
+                    failures.append(f"{clock} {corner}: hold skew {hold:.1f} ps over {budget:g} ps, "
                                     f"{hold_from} to {hold_to}")
                 if abs(offset) > args.port_budget:
                     failures.append(f"{clock} {corner}: port register {offset_pin} {offset:+.1f} ps from the mean, "
@@ -131,7 +150,12 @@ def main():
               f"{count:>9} {offset:>+11.1f} {macro_text:>12}")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"clock check: skew budget {args.skew_budget:g} ps, port budget {args.port_budget:g} ps, "
+    unused = sorted(corner for corner in budgets if corner is not None and corner not in used_budgets)
+    if unused:
+        print(f"clock check: a skew budget for {', '.join(unused)}, which no report has", file=sys.stderr)
+        sys.exit(2)
+    budget_text = ", ".join(f"{corner} {value:g}" for corner, value in used_budgets.items())
+    print(f"clock check: skew budget {budget_text} ps, port budget {args.port_budget:g} ps, "
           f"{'pass' if not failures else f'{len(failures)} failures'}")
     sys.exit(1 if failures else 0)
 

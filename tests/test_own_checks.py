@@ -32,10 +32,10 @@ def scan_shift(netlist, chains, name):
     return make("own-scan-shift", SCAN_NETLIST=netlist, SCAN_CHAINS=chains, SCAN_DIR=WORK / name)
 
 
-def clock_check(*reports, windows=()):
+def clock_check(*reports, windows=(), budgets=("30",)):
     words = [f"--report={report}" for report in reports] + [f"--macro-offset={window}" for window in windows]
-    return run("check_clocks.py", *words, "--clocks", "clk", "reg_clk",
-               "--skew-budget", "30", "--port-budget", "30")
+    words += [f"--skew-budget={budget}" for budget in budgets]
+    return run("check_clocks.py", *words, "--clocks", "clk", "reg_clk", "--port-budget", "30")
 
 
 def test_scan_shift_good():
@@ -139,6 +139,31 @@ def test_clock_over_budget_fails():
     assert code == 1, output
     assert "FAIL clk ss: setup skew 42.0 ps over 30 ps" in output, output
     assert "FAIL reg_clk ss: port register u_ack$_DFF_P_/CLK -35.0 ps from the mean" in output, output
+
+
+def test_clock_corner_budgets():
+    # The derived budget is given for each corner; a corner's own budget stands
+    # before the general one.
+    good = CASES / "clock_good.rpt"
+    code, output = clock_check(f"ss={good}", budgets=["ss=52.5", "ff=35"])
+    assert code == 2, output
+    assert "a skew budget for ff, which no report has" in output, output
+    code, output = clock_check(f"ss={good}", budgets=["ss=52.5"])
+    assert code == 0, output
+    assert "skew budget ss 52.5 ps" in output.splitlines()[-1], output
+    # A budget 5 ps under the measured setup skew (24.5 ps) fails, at that corner only.
+    code, output = clock_check(f"ss={good}", budgets=["ss=19.5", "20"])
+    assert code == 1, output
+    assert "FAIL clk ss: setup skew 24.5 ps over 19.5 ps" in output, output
+    assert "FAIL clk ss: hold skew 21.0 ps over 19.5 ps" in output, output
+    code, output = clock_check(f"ss={good}", budgets=["ff=19.5", "52.5"])
+    assert code == 2, output
+    code, output = clock_check(f"ss={good}", budgets=["ff=10"])
+    assert code == 2, output
+    assert "no skew budget for corner ss" in output, output
+    for bad in (["ss=fast"], ["ss=30", "ss=40"]):
+        code, output = clock_check(f"ss={good}", budgets=bad)
+        assert code == 2, (bad, output)
 
 
 def test_clock_macro_offset():
