@@ -287,3 +287,98 @@ below. Row 25 was found later, in the runs that followed the plan. The runs are 
      - The copies are taken out, at a cost of 46 ps of insertion delay and about 4 ps
        of skew at SS. The plan records the trade.
      - CI's ``equiv-final`` (22 s without copies); run S8.
+
+Skew budget review
+------------------
+
+The 30 ps skew allocation was restated as a budget derived from the planned tree, and
+the path budgets with it. That change was reviewed the same way, by a reviewer new to
+the design who was given only the requirements and the specification's clock tree and
+timing budget sections. The reviewer recomputed every row of the derivation and the
+path tables, worked the extreme sink pairs at SS and FF, the macro paths at the edges
+of the offset windows, the port paths and hold at FF, and reported nine faults, three
+serious and six minor. Each is fixed in the specification. None changed the derived
+budget of 52.5 ps at SS and 35 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A register-to-macro pair with the launch flop at 330 ps and the macro pin 60 ps
+       early, both inside their windows, has 95.25 ps of skew at SS. Less the planned
+       40 ps that is 55.25 ps, over the bound, while with the mean offset at the window's
+       far end (55 ps) the check would pass 107.5 ps and leave 414 ps, not 428, for the
+       path. The text named the planned offset in one place and the mean in another.
+     - serious
+     - The clock check takes out the measured mean offset of the 34 pins, as it
+       always has, and the specification says so in both places. It is the tighter
+       of the pin windows and the check. The path table books the worst mean that the
+       window allows (371 ps from a macro output, 414 ps into a macro).
+     - ``make own-clock-check`` on every routed run (macro offset and skew); its
+       tests with a good, an over-budget and an unplanned macro offset.
+   * - 27
+     - The macro offset section still gave 450 and 407 ps, from the 30 ps allocation,
+       against 428 and 385 ps in the restated table.
+     - serious
+     - Restated with the derived budget.
+     - The specification's own arithmetic, recomputed in this review.
+   * - 28
+     - A west input register 30 ps early at SS arrives 44.25 ps before the mean once
+       derated, so the port budgets that booked 30 ps of skew overstated the west
+       budgets by 14 to 17 ps.
+     - serious
+     - A port path is timed from a reference register's clock, with the derate past
+       the common point on both, so the port table now books the derived skew budget
+       (304 and 247 ps for the west input and output). The 30 ps bound on the port
+       registers' nominal arrival stays. The sign-off slack of the release layout
+       stands beside the table, +39.7 ps on a west input at SS.
+     - Sign-off's setup at every corner (run S10) and its port-skew item (run R1).
+   * - 29
+     - The 30 ps port-register bound was said to come from the requirements, which
+       hold the port registers to 5% of the period (35.7 ps) through sign-off.
+     - minor
+     - The 30 ps is the plan's own, tighter bound.
+     - The clock check's port offset (15.5 ps at SS in S10).
+   * - 30
+     - FF was planned at two thirds of SS without support in the text. A scan flop's
+       clock to output goes from 91 to 45 ps, and at a ratio of one half the FF bound
+       would be 26 ps. The FF derate was 14 ps in one section and 15 in the other.
+     - minor
+     - The ratio is taken from the routed trees, whose insertion delay at FF was
+       0.62 to 0.66 of SS's (F2, T1 to T5), and two thirds is its upper end. One
+       figure, 15 ps, is used.
+     - The clock check's FF figures on every routed run (209.4 ps mean against
+       315.9 ps at SS in S10).
+   * - 31
+     - At FF the budget and the uncertainty come to 43 ps, more than a flop's clock
+       to output with its early derate (42.75 ps), so a direct far hop always needs a
+       hold buffer, where the text said it can. A register-to-macro path at the bound
+       still needs about 30 ps of minimum delay after the offset.
+     - minor
+     - Both stated.
+     - Hold repair's class report (``5_hold_classes_before.rpt``) and sign-off hold at
+       FF.
+   * - 32
+     - The text said setup is timed at SS, where the requirements and sign-off time
+       it at every corner.
+     - minor
+     - Setup is budgeted at SS and timed at every corner.
+     - Sign-off's setup items at SS, TT and FF.
+   * - 33
+     - The macro figures of the path table rest on typical-only views and were not
+       marked as estimates.
+     - minor
+     - Marked.
+     - None; a text fix.
+   * - 34
+     - Small arithmetic slips: 345 ps for 347, 1,671 for 1,670, and 22 and 14 ps for
+       22.5 and 15 ps.
+     - minor
+     - Corrected.
+     - None; a text fix.

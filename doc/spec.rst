@@ -695,8 +695,8 @@ timing budget counts it. The derate grows with the part of the tree that two sin
 not share. With 27,431 sinks spread over the die, the tree parts two or three levels
 below the root, about 90 ps from the pin, and seven or eight levels of about 30 ps
 each follow. Two far sinks then share 90 ps and differ on about 220 ps each, and the
-derate alone takes 0.05 x (220 + 220) = 22 ps at SS. At FF the cells are about a
-third faster, so the derate is about 14 ps there.
+derate alone takes 0.05 x (220 + 220) = 22 ps at SS. At FF the tree is about a
+third faster, so the derate is about 15 ps there.
 
 Structure
 ~~~~~~~~~
@@ -759,16 +759,19 @@ which have the least:
 
 .. code-block:: text
 
-   register to macro input   (512 - 40) / 1.05 = 450 ps for logic and wire at SS
-   macro output to register  (387 + 40) / 1.05 = 407 ps
+   register to macro input   (489.5 - 40) / 1.05 = 428 ps for logic and wire at SS
+   macro output to register  (364.5 + 40) / 1.05 = 385 ps
    macro input hold at FF    about 25 ps more margin
 
 The tree builder is given the offset as a clock latency on the macro clock pins and
 builds it as skew. Each pin must arrive 20 to 60 ps early at SS and 5 to 40 ps early
 at FF after the tree is built, and the mean offset of the 34 pins must lie between 25
 and 55 ps at SS and between 10 and 35 ps at FF in the routed block. On a path that
-starts or ends at a macro the clock check takes the mean offset out of the skew before
-it holds the path to the skew budget.
+starts or ends at a macro the clock check takes the measured mean offset of the 34 pins
+out of the skew before it holds the path to the skew budget, so a single pin may lie
+only as far from that mean as the budget leaves. The pin windows above are wider than
+that, so the clock check is the tighter of the two. The path budgets (Timing budget)
+book the worst mean that the window allows.
 
 Skew that this tree leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,7 +780,7 @@ Skew is counted as the timing budget counts it: the launch clock late and the ca
 clock early, each with its 5% derate on the part of the tree past the common point,
 less the reconvergence credit on the shared part. At the planned insertion delay the
 tree leaves about 45 ps at SS and about 30 ps at FF, of which the derate past the
-common point is 22 and 14 ps; the derived skew budget in the timing budget below
+common point is 22.5 and 15 ps. The derived skew budget in the timing budget below
 bounds it from the plan's figures.
 
 Scan chains
@@ -807,10 +810,11 @@ two trees need not be balanced against each other.
 Timing budget
 -------------
 
-Setup is timed at SS, 0.63 V, 100 C, with 5% derates on cells and nets and 10% on the
-macros. Hold is timed at every corner, including FF, with 8 ps of uncertainty. Each
-budget below is what is left for logic and wire once its own 5% derate is taken.
-Figures in parentheses are the library's, before derate.
+Setup is budgeted at SS, 0.63 V, 100 C, with 5% derates on cells and nets and 10% on
+the macros, and timed at every corner. Hold is timed at every corner, including FF,
+with 8 ps of uncertainty. Each budget below is what is left for logic and wire once its
+own 5% derate is taken. Figures in parentheses are the library's, before derate.
+Figures that rest on the macros use their typical-only views and are estimates.
 
 Skew budget
 ~~~~~~~~~~~
@@ -818,14 +822,17 @@ Skew budget
 Skew here is the launch clock's late arrival less the capture clock's early arrival,
 with the 5% derate on the clock paths past their common point and the reconvergence
 credit on the shared part, for setup; for hold the capture clock is late and the launch
-clock early, which gives the same bound. The requirements set no skew target: they
-hold setup and hold in every mode and at every corner with the propagated tree, the
-derates and the uncertainties, and the port registers within 30 ps of their mean
-clock. The skew budget is therefore the plan's own figure, derived from the planned
+clock early, which gives the same bound. The requirements set no skew target for the
+tree: they hold setup and hold in every mode and at every corner with the propagated
+tree, the derates and the uncertainties, and sign-off holds the port registers within
+5% of the period (35.7 ps) of their mean clock. The skew budget is therefore the plan's own figure, derived from the planned
 tree (Clock tree above): the shared trunk from the pin to where the tree parts, the
 derate on the insertion delay below that point, and the planned spread of the arrivals
-at the sinks. FF is planned at two thirds of SS, since its cells are about a third
-faster.
+at the sinks. FF is planned at two thirds of SS. The tree is buffers and wire, and
+its insertion delay at FF was 0.62 to 0.66 of that at SS in every routed tree (F2, T1
+to T5), so two thirds is the upper end. Single cells scale differently (a scan flop's
+clock to output goes from 91 to 45 ps), which is why the ratio is taken from the
+trees.
 
 .. code-block:: text
 
@@ -887,7 +894,7 @@ Path budgets
      - 52.5
      - 52.5
      - 52.5
-   * - Macro clock offset (Clock tree)
+   * - Macro clock offset, planned (Clock tree)
      - 0
      - 40 gained
      - 40 lost
@@ -899,6 +906,10 @@ Path budgets
      - 484
      - 385
      - 428
+   * - At the worst mean offset that the window allows (25 gained, 55 lost)
+     - 484
+     - 371
+     - 414
    * - With the first 30 ps allocation
      - 506
      - 407
@@ -909,30 +920,36 @@ Path budgets
      - +50.7
 
 The restated budgets still hold. A register-to-register path has about 480 ps and a
-path from a macro output about 385 ps (345 ps without the early macro clock), 22 ps
-less than with the first allocation; the deepest logic that the plan puts in one cycle,
-the one-cycle hazard check (16 comparisons of 8 bits and their OR), and the table
-read into its output register are the paths that these budgets were drawn for, and the
-sign-off slack of the release layout in the last row is positive in every column. That
-is why staging read data is registered beside its bank and the table outputs are
-registered before the tag compare. The metadata loop (table read, tag compare, hazard
-check and the paired table write) is split over the cycles of the lookup table above,
-and the one-cycle hazard check must fit in one register-to-register budget.
+path from a macro output about 385 ps (347 ps without the early macro clock), 22 ps
+less than with the first allocation, and 371 ps if the macros' mean offset comes out at
+the near end of its window. The deepest logic that the plan puts in one cycle is the
+one-cycle hazard check (16 comparisons of 8 bits and their OR), and the sign-off slack
+of the release layout in the last row is positive in every column. A macro output has
+the least time, which is why staging read data is registered beside its bank and the
+table outputs are registered before the tag compare. The metadata loop (table read, tag
+compare, hazard check and the paired table write) is split over the cycles of the
+lookup table above, and the one-cycle hazard check must fit in one register-to-register
+budget.
 
 Hold is closed at every corner by hold repair against each path's real skew, not
-against the budget. At FF the budget and the 8 ps uncertainty come to 43 ps, about a
-scan flop's clock to output there (45 ps), so a direct hop between far sinks of the
-tree can need a hold buffer; ordering the chains by clock gate keeps such hops few
-(Scan chains above).
+against the budget. At FF the budget and the 8 ps uncertainty come to 43 ps, more than
+a scan flop's clock to output there with its early derate (0.95 x 45 = 42.75 ps). A
+direct hop between two sinks as far apart as the budget allows therefore always needs a
+hold buffer, and ordering the chains by clock gate keeps such hops few (Scan chains
+above). On a register-to-macro input path the early macro clock takes about 25 ps of
+that at FF, and a path at the bound still needs about 30 ps of minimum delay
+(35 - 25 + 55 + 8 - 42.75) before the macro's hold is met.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the port registers, so the tree's
-insertion delay does not come out of them, but every port register must be clocked
-within 30 ps of that mean. That is the port registers' own bound, apart from the skew
-budget above, and tighter than the 35.7 ps (5% of the period) that sign-off holds them
-to.
+The port budgets count from the clock arrival at a reference register, the port
+register nearest the mean, so the tree's insertion delay does not come out of them.
+Every port register must be clocked within 30 ps of that mean, the plan's own bound,
+tighter than the 35.7 ps (5% of the period) that sign-off holds them to. A port path
+is timed like a path between the reference register and the port register, with the
+derate on both clock paths past their common point, so the skew budget above applies
+to it too.
 
 .. list-table::
    :header-rows: 1
@@ -962,16 +979,26 @@ to.
      - 96
      - 36
      - 96
-   * - Port register's clock from the mean
-     - 30
-     - 30
-     - 30
-     - 30
+   * - Skew to the reference register (derived budget at SS)
+     - 52.5
+     - 52.5
+     - 52.5
+     - 52.5
    * - Left for logic and wire
+     - 304
+     - 247
+     - 1,706
+     - 1,649
+   * - With the first 30 ps allocation
      - 326
      - 269
      - 1,728
-     - 1,671
+     - 1,670
+   * - Worst setup slack at SS, sign-off (release layout, run S10)
+     - +39.7
+     - +84.7
+     - +1,527.9
+     - +1,381.8
 
 The west budgets leave room for little more than the wire across the west band, so
 every west input goes straight into a register or a skid buffer and every west output

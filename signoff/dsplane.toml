@@ -3,8 +3,8 @@ design = "design.json"
 # The timing audit times each input port on its own, before and after the path
 # exceptions: two searches of the whole block for each of 1,242 inputs, 0.6 to
 # 0.9 s each on 78,000 placed instances, in one single-threaded session. It took
-# 45 minutes in the clean-clone run S7, and had not finished at the 60-minute
-# time-out in a clean-clone release run of release 1.0 on a loaded machine. With
+# 45 minutes in a clean-clone run of the T2 layout (record A1), and had not
+# finished at the 60-minute time-out in a clean-clone release run of release 1.0. With
 # the exceptions taken away entirely a search was still 0.6 s (run A1), so the
 # time is the block's size, and every time-out is doubled.
 patience = 2
