@@ -46,12 +46,12 @@ test-early: test-flow
 
 test-equiv: equiv-synth equiv-final
 
-# The scan shift and the reset check on the flow's result. The clock check stays
-# out of CI while the skew miss in signoff/pending stands.
+# The scan shift, the reset check and the clock check on the flow's result
 test-own: test-flow
 	$(MAKE) --no-print-directory own-scan-shift
 	$(MAKE) --no-print-directory own-reset-check
 	$(MAKE) --no-print-directory own-reset-check-netlist
+	$(MAKE) --no-print-directory own-clock-check
 
 # The whole block from the RTL to GDS and its views, then every sign-off check,
 # the own checks and the view checks, each of which runs even when one before it

@@ -200,3 +200,43 @@ estimates.
      - 0 beyond a stock block's
      - 15,772
      - `s8_release.rst <s8_release.rst>`__
+   * - A1
+     - as S8 (T2 layout for the probes)
+     - timing audit's per-port searches timed, constraints unchanged
+     - as S8
+     - 0
+     - as S8
+     - 0
+     - not run
+     - 15,772
+     - `a1_timing_audit.rst <a1_timing_audit.rst>`__
+   * - S10
+     - release 1.0 rebuilt, clean clone of fdbd1ce
+     - ``--only slack`` and the own clock check at the derived budget
+     - +39.7
+     - 0
+     - +6.6 at FF
+     - 0
+     - not run
+     - 15,772
+     - `r1_release_1_0_1.rst <r1_release_1_0_1.rst>`__
+   * - R1
+     - release 1.0.1, clean clone of d1678aa, the layout of S8 byte for byte
+     - ``make signoff`` with the release bars: SIGNOFF PASS
+     - +39.7
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 beyond a stock block's
+     - 15,772
+     - `r1_release_1_0_1.rst <r1_release_1_0_1.rst>`__
+   * - D1 to D8
+     - as R1
+     - ``--only drc`` with seeds 1 to 8
+     - as R1
+     - 0
+     - as R1
+     - 0
+     - 0 beyond a stock block's, on 237 of 338 windows with R1
+     - 15,772
+     - `d1_drc_windows.rst <d1_drc_windows.rst>`__

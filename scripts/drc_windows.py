@@ -76,6 +76,9 @@ def main():
     print(f"{'run':<10} {'windows':>8} {'new':>8} {'judged markers':>15} {'stock markers':>14} {'drc':>5}")
     for name, count, distinct, judged, stock, status in rows:
         print(f"{name:<10} {count:>8} {distinct:>8} {judged:>15} {stock:>14} {status:>5}")
+    print("map, north at the top: # covered, . not covered")
+    for row in reversed(range(grid_rows)):
+        print("".join("#" if (column, row) in covered else "." for column in range(columns)))
     print(f"covered by at least one run: {len(covered)} of {args.windows} windows "
           f"({100 * len(covered) / args.windows:.0f}%)")
 
