@@ -351,7 +351,7 @@ budget of 52.5 ps at SS and 35 ps at FF.
        would be 26 ps. The FF derate was 14 ps in one section and 15 in the other.
      - minor
      - The ratio is taken from the routed trees, whose insertion delay at FF was
-       0.62 to 0.66 of SS's (F2, T1 to T5), and two thirds is its upper end. One
+       0.62 to 0.66 of SS's (F2, T2 and T5), and two thirds is its upper end. One
        figure, 15 ps, is used.
      - The clock check's FF figures on every routed run (209.4 ps mean against
        315.9 ps at SS in S10).

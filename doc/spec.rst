@@ -825,12 +825,12 @@ credit on the shared part, for setup; for hold the capture clock is late and the
 clock early, which gives the same bound. The requirements set no skew target for the
 tree: they hold setup and hold in every mode and at every corner with the propagated
 tree, the derates and the uncertainties, and sign-off holds the port registers within
-5% of the period (35.7 ps) of their mean clock. The skew budget is therefore the plan's own figure, derived from the planned
-tree (Clock tree above): the shared trunk from the pin to where the tree parts, the
-derate on the insertion delay below that point, and the planned spread of the arrivals
-at the sinks. FF is planned at two thirds of SS. The tree is buffers and wire, and
-its insertion delay at FF was 0.62 to 0.66 of that at SS in every routed tree (F2, T1
-to T5), so two thirds is the upper end. Single cells scale differently (a scan flop's
+5% of the period (35.7 ps) of their mean clock. The skew budget is therefore the
+plan's own figure, derived from the planned tree (Clock tree above): the shared trunk
+from the pin to where the tree parts, the derate on the insertion delay below that
+point, and the planned spread of the arrivals at the sinks. FF is planned at two thirds of SS. The tree is buffers and wire, and
+its insertion delay at FF was 0.62 to 0.66 of that at SS in the routed trees (F2, T2
+and T5), so two thirds is the upper end. Single cells scale differently (a scan flop's
 clock to output goes from 91 to 45 ps), which is why the ratio is taken from the
 trees.
 
@@ -849,8 +849,8 @@ trees.
 The bound takes the latest and the earliest sink of the whole tree as the two ends of
 one path, with the least shared trunk; a path between two sinks of one leaf shares
 more of the tree and has less skew. The macros are clocked early on purpose (Macro
-clock offset), and on a path that starts or ends at a macro the planned offset is taken
-out before the path is held to the budget. The own clock check holds the routed tree
+clock offset), and on a path that starts or ends at a macro the measured mean offset of
+the 34 macro clock pins is taken out before the path is held to the budget. The own clock check holds the routed tree
 to 52.5 ps at SS and 35 ps at FF, for setup and for hold.
 
 The plan first allocated 30 ps of skew at every corner, derate included, before any
