@@ -382,3 +382,81 @@ budget of 52.5 ps at SS and 35 ps at FF.
      - minor
      - Corrected.
      - None; a text fix.
+
+Cache disable review
+--------------------
+
+Release 1.1 adds ``CONTROL.CACHE_OFF`` (register 6) as an ECO. Before its RTL patch was
+written, a reviewer new to the design, given the requirements, the interface
+specification and the change, worked cases through it against the release 1.0 RTL. The
+planned logic held in every case tried: the write-back of a tile's own dirty record
+ahead of its fill, its clean record, split then split and split then merge of one tile,
+two tiles on a line, a ``CONTROL`` write in each direction in mid-traffic and against a
+flush walk, both resets with the bit set, and the tile rates with every lookup missing.
+The review found three serious and four minor faults in the verification, the build
+route and the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - Nothing set the bit. The register test wrote 0xA5A50006 to address 6 and
+       expected 0, which still passes since bit 0 is 0, and the scoreboard and the
+       reference model predicted a hit for split ``A`` then merge ``A`` with the bit set,
+       and no write-back on a ``CONTROL`` write. Mutants on each new term would
+       survive.
+     - serious
+     - The scoreboard, the reference model and the register test learn ``CONTROL``,
+       and new runs set the bit, in patches in ``eco/``.
+     - The patched bench's cache-off runs; sign-off's mutants on the patched RTL.
+   * - 36
+     - With the bit set, split ``A`` commits version 1 and merge ``A`` queues the
+       write-back of ``A`` and the fill of ``A`` in one cycle. Only the write-back's
+       priority on ``pl_cmd`` keeps the fill from reading version 0, since both belong to
+       one entry. Neither model could reach this case, because ``A`` alone on its line
+       always hit.
+     - serious
+     - The pipeline model gains the bit, changed only behind a flush, with a planted
+       fault that sends the fill first.
+     - ``make model`` (pipeline model, fault 4).
+   * - 37
+     - A change made in place in ``rtl/`` would leave ``make`` unable to rebuild the
+       release 1.0 database, and the plan did not say whether the new register joins a
+       scan chain.
+     - serious
+     - The RTL, bench and model changes are patches in ``eco/``, applied to a copy.
+       The new register is a scan flop, stitched into the chain of the nearest chain
+       flop on ``clk``.
+     - The ECO's sign-off configuration (``frozen``, ``equiv``); the scan shift check
+       on the ECO database.
+   * - 38
+     - With the cache on again, merge ``A``, merge ``B``, merge ``A`` on one line: the
+       text said later lookups hit, but the third misses and writes ``B`` back if dirty.
+     - minor
+     - Later lookups behave as under "Metadata cache".
+     - Patched ``+test=directed``.
+   * - 39
+     - With the bit set, merge ``A``, split ``B``, merge ``A``: the text said the line is
+       clean without a split of ``A`` between, but the second merge writes ``B`` back.
+     - minor
+     - "With no split of any tile of that line between them".
+     - Patched ``+test=directed``.
+   * - 40
+     - "``STATUS`` counts the entries as before" read as the same counts as with the
+       cache on. After split ``A`` and merge ``A`` with the bit set the block gives one
+       valid and no dirty entry, where the cache on gives one of each.
+     - minor
+     - Stated with that example.
+     - Patched ``+test=directed`` (``STATUS`` after a drain).
+   * - 41
+     - The specification's reset table left ``CONTROL`` out of what ``rst_n`` clears,
+       and the interface counted only ``FLUSH`` writes as flushes.
+     - minor
+     - Both corrected.
+     - Patched ``+test=reset_core`` with the bit set.

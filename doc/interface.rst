@@ -405,6 +405,51 @@ The outcomes that follow, for tiles ``A`` and ``B`` on the same line:
 A ``pk_in`` beat and a ``pk_cmd`` command never collide, since beats are paired with
 split commands by order alone.
 
+Metadata cache off
+~~~~~~~~~~~~~~~~~~
+
+``CONTROL.CACHE_OFF`` lets bring-up run the block with the metadata cache out of the
+way, so that a stale record can be told apart from a datapath fault. While it is 1,
+every lookup is taken as a miss, also when the line holds the tile's own record. The
+cache otherwise works as before: a valid dirty entry on the line is the victim and is
+written back with a ``META_WRITE``, whichever tile it holds, the tile's record is then
+read with a ``META_READ`` and installed clean, and a split leaves its new record in
+the cache, dirty. ``STATUS`` counts the lines that the cache holds, as before. With
+the bit set every lookup writes its line's dirty record back, so a merge leaves its
+line clean: after a split of ``A`` and then a merge of ``A``, ``STATUS`` gives one
+valid entry and no dirty one, where the cache on would give one of each. Each setting
+starts from an empty cache, because a write to ``CONTROL`` drains and flushes first.
+
+The forced miss adds these cases, for tiles ``A`` and ``B`` on the same line, with
+``CACHE_OFF`` at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commands in ``pk_cmd`` order
+     - Plane commands and outcome
+   * - split ``A``, then any command of ``A``
+     - The second command waits for the split's entry to retire. It then issues
+       ``META_WRITE`` of ``A`` with the split's record, then ``META_READ`` of ``A`` at the
+       same address, which returns that record. A merge returns the tile that the split
+       wrote, and a second split's record and planes are final.
+   * - merge ``A``, then merge ``A``
+     - Each merge issues a ``META_READ`` of ``A``. With no split of any tile of that line
+       between them the line is clean, so there is no ``META_WRITE``.
+   * - split ``A``, then any command of ``B``
+     - As with the cache on: ``A``'s record is written back before ``B``'s fill.
+   * - any tile, with ``CACHE_OFF`` at 0 again
+     - The write of ``CONTROL`` flushed the cache, so the first lookup of each tile
+       misses, and later lookups behave as described under "Metadata cache".
+
+The ``META_READ`` of a tile whose own record was just written back relies on the
+ordering on the plane side: the ``META_WRITE`` is accepted on ``pl_cmd`` ahead of the
+``META_READ``, since write-backs come first, and the L2 slice performs commands in the
+order accepted, so the read returns the record written.
+
+With ``CACHE_OFF`` at 1 the block issues one ``META_READ`` for every command on
+``pk_cmd``, and one ``META_WRITE`` for every command whose line holds a dirty record.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -424,14 +469,15 @@ no back-pressure and a read return delay of 32 cycles in the L2 slice:
      - one tile of each every ``128/LANES`` cycles
 
 These hold when every tile misses and every victim is dirty, for any order of tiles
-in which no two of 16 consecutive tiles share a line. That includes a stream in tile
+in which no two of 16 consecutive tiles share a line, and so also with ``CACHE_OFF``
+at 1. That includes a stream in tile
 order, one column of tiles, and a walk over two tile rows together (``T``, ``T+256``,
 ``T+1``, ``T+257`` and so on). At 16 lanes a split stream
 alone fills ``pk_in`` and ``pl_out``, and both directions together fill ``pl_cmd``.
 
 Split latency is counted from the cycle in which a tile's fourth beat is accepted on
 ``pk_in`` to the first cycle in which its first depth line is presented on
-``pl_out``. It is at most 10 cycles when the tile's metadata hits, its command was
+``pl_out``. It is at most 10 cycles when ``CACHE_OFF`` is 0, the tile's metadata hits, its command was
 accepted before its fourth beat, and no other tile is being split or waits on
 ``pl_out``.
 
@@ -514,7 +560,13 @@ may be raised once ``reg_ack`` is 0.
      - 0
      - Bits 8:0 the number of valid cache entries, bits 24:16 the number of dirty ones.
        Other bits read 0.
-   * - 6 to 15
+   * - 6
+     - ``CONTROL``
+     - RW
+     - 0
+     - Bit 0 ``CACHE_OFF``: while 1, every metadata lookup is taken as a miss (see
+       "Metadata cache off"). Bits 31:1 read 0. From release 1.1.
+   * - 7 to 15
      -
      -
      -
@@ -526,11 +578,11 @@ or staging slot of an accepted command is in use, and every ``pk_out`` and ``pl_
 beat has been accepted.
 A merge therefore always uses the format that was in force when its command was
 accepted, and a ``FLUSH`` is acknowledged only after the last split's data has left on
-``pl_out``. A write to addresses 0 to 4 then
+``pl_out``. A write to addresses 0 to 4 or to ``CONTROL`` then
 writes back every dirty cache entry with a ``META_WRITE`` under the old bases and
 clears every valid bit. The new value is then applied and the write is acknowledged.
-Beats on ``pk_in`` are still accepted into free staging slots meanwhile. A write to an
-address from 5 to 15 drains as well, and is then acknowledged.
+Beats on ``pk_in`` are still accepted into free staging slots meanwhile. A write to
+address 5 or to an address from 7 to 15 drains as well, and is then acknowledged.
 
 A write's acknowledge therefore waits for the traffic already accepted, so it can be
 held off by ``pk_out_ready`` or ``pl_out_ready`` at 0. With no back-pressure and a
@@ -563,11 +615,12 @@ its register to 0 like every other. The core reset:
 
 - drops every accepted command, staged beat, outstanding read and pending write;
 - clears the metadata cache (every entry invalid and clean, nothing written back);
-- returns ``FORMAT`` and the three bases to 0.
+- returns ``FORMAT``, the three bases and ``CONTROL`` to 0.
 
 Dirty records are lost. The L2 slice keeps its stored data, so the planes of a tile split
 since the last flush stay in memory, while its record in memory is the one last written
-back. Every surface split since the last ``FLUSH`` is therefore undefined to software
+back. Every surface split since the last flush (a write of addresses 0 to 4 or of
+``CONTROL``) is therefore undefined to software
 after a core reset. Software must write ``FLUSH`` before a planned reset, or else
 rebuild those planes and records. The block itself stays consistent: a later merge of
 such a tile fetches the stale record and decodes the planes in memory with it. For

@@ -99,7 +99,7 @@ Clocks, resets and modes
      - Leaves alone
    * - ``rst_n``
      - the whole core domain, the L2 slice's side of the west channels, the metadata
-       cache, ``FORMAT`` and the bases
+       cache, ``FORMAT``, the bases and ``CONTROL``
      - the register side
    * - ``reg_rst_n``
      - the register side's request and acknowledge state
@@ -242,6 +242,38 @@ Plane command priority
 a merge read and a split write both wait, they take turns. A write-back goes first
 because it carries the victim's record out of the tables, and the fill behind it will
 overwrite that entry. Fills come next because every tile that missed waits on one.
+
+Metadata cache off
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the ``CONTROL`` register at address 6, whose bit 0 (``CACHE_OFF``)
+makes every lookup miss. Bring-up sets it when a record is suspected of being stale:
+if the fault goes away with every record fetched afresh from the L2, the cache is to
+blame and not the datapath.
+
+The register sits in the register port beside ``FORMAT`` and is written in the same
+apply step. The core reset clears it and the register domain reset keeps it. A write to
+it takes the same path as a write to addresses 0 to 4: the block drains, the flush
+writes back every dirty line and clears the valid bits, and only then is the new value
+applied. No lookup is therefore in the pipeline when the bit changes, and each setting
+starts from an empty cache.
+
+The forced miss is taken at the tag compare, in cycle 2 of the lookup: the compare
+result is masked with ``CACHE_OFF`` before it is registered for cycle 3. Everything
+behind it works as for a real miss. The victim is the line's valid dirty entry, and
+with the bit set that may be the tile's own record. The lookup then queues a
+``META_WRITE`` of that record and a ``META_READ`` of the same address in the same
+cycle. The write-back queue goes ahead of the fill queue on ``pl_cmd``, and the L2
+slice performs commands in the order accepted, so the read returns the record just
+written. The entry also waits for its victim's write-back before it retires, as on any
+dirty miss, and the hazard check keeps every other command of that line out until
+then. The installs, commits and flush walk do not look at the bit. The mask sits on
+the compare and not on the line's valid bit, because a line taken as invalid would
+drop a dirty record of the tile's own without writing it back.
+
+Every command then costs a fill and, where its line is dirty, a write-back, which is
+the load that the channel table below is sized for. The tile rates therefore hold with
+the bit set. The split latency on a hit is only defined with the bit at 0.
 
 Channel load
 ~~~~~~~~~~~~
