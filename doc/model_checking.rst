@@ -32,17 +32,18 @@ Message model
 interleaving:
 
 - the packed command source, with four commands of any mix of split and merge of A,
-  B and C, and at most one flush among them;
+  B and C, and at most two register writes among them, each a ``FLUSH`` or a write
+  of ``CONTROL`` with ``CACHE_OFF`` at 0 or 1;
 - the hazard check and a two-entry in-flight table;
 - the cache lookup, which on a miss hands a dirty victim to the write-back and waits
-  for a fill;
+  for a fill, and which always misses while ``CACHE_OFF`` is 1;
 - the plane command channel, with write-backs first, then fills, then merge reads and
   split writes in either order;
 - an in-order L2 that performs each command when it accepts it, and queues fill
   records and read lines in that order;
 - two merge slots and ``pk_out``;
 - the flush, which waits until nothing is in flight, writes back every dirty line and
-  clears every valid bit.
+  clears every valid bit, and for a ``CONTROL`` write then applies the new value.
 
 Fill records and read lines are matched to requests by order alone, as on the ports.
 A record or line that no request is waiting for, or that belongs to another tile, is
@@ -60,7 +61,7 @@ cycle the source may or may not present its next command, ``pl_cmd_ready`` and
 - both tables with one port between them, and the valid and dirty flops;
 - the lookup, which reads both tables in the cycle that the command passes the hazard
   check, has the macro output in the next cycle and compares the tag and acts in the
-  third;
+  third, where it never hits while ``CACHE_OFF`` is 1;
 - the hazard check against every in-flight entry, with the entry taken in the same
   cycle;
 - the victim write-back from the registered table output, the fill, and the fill
@@ -70,13 +71,45 @@ cycle the source may or may not present its next command, ``pl_cmd_ready`` and
 - the ``pl_cmd`` output register and its pick, with write-backs, the flush's
   write-backs, fills, and merge reads and split writes taking turns;
 - an L2 that returns records and lines two cycles after it takes a read;
-- the flush walk over both indices.
+- the flush walk over both indices, which a ``CONTROL`` write runs as well before the
+  new value takes effect.
 
 The stalls are the ones that the plan gives: a hazard match, no free entry, a table
 port taken by a write, a flush, a full output register, and no free merge slot.
 There are two paths within a cycle. A fill record goes to the table and to its entry
 in the cycle that it arrives, and the pick already counts the command that the L2 took
 in the same cycle, because ``pl_cmd`` must stream without a bubble.
+
+Metadata cache off
+------------------
+
+Release 1.1 adds ``CONTROL.CACHE_OFF`` (see the interface specification, Metadata
+cache off). Both models hold it as a state variable, ``cache_off``, which is 0 at
+reset. A ``CONTROL`` write is handled like ``FLUSH``. It waits until the block is
+drained, writes back every dirty line, clears every valid bit and only then takes the
+new value, which the source picks as 0 or 1. Every setting therefore starts from an
+empty cache.
+
+While ``cache_off`` is 1 the tag compare never hits. The new case is a line that holds
+the tile's own dirty record. The lookup takes it as the victim, so one entry issues a
+``META_WRITE`` of its own tile and then a ``META_READ`` of the same tile, and installs
+the returned record clean. A split of the tile then commits into the line as usual,
+and the next command of the tile writes the record back once more.
+
+The refill is only right if the ``META_WRITE`` reaches the L2 before the
+``META_READ``. Both belong to one entry, so the rule that an entry retires only after
+its victim's write-back is no help here. The order comes from the priority of
+write-backs over fills on ``pl_cmd`` and from the L2 performing commands in the order
+accepted. We check it directly. A forced miss on a line that holds the tile's own
+record notes the version in the line, and when the L2 takes that entry's
+``META_READ`` it must hold that version. For a dirty line that is the version just written back, and for a
+clean line the one already in the L2.
+
+With the cache on, that priority does not decide the data, because a victim always
+belongs to another tile and the retire rule holds that tile back. A pipeline run with
+planted fault 4 (fills ahead of write-backs) and every ``CONTROL`` write limited to
+``CACHE_OFF`` at 0 failed no invariant or assertion, and missed only the two cover
+points of the forced miss. The fault is caught only through the forced miss.
 
 Sizes
 -----
@@ -108,6 +141,10 @@ Sizes
      - unbounded
      - 4
      - 4
+   * - register writes among them
+     - unbounded
+     - 2
+     - 2
    * - L2 read delay
      - 32 cycles (bench)
      - any
@@ -120,9 +157,15 @@ Neither model holds ``pk_in`` beats, the split staging slots or the plane data b
 a split's lines are taken as ready, each write carries its data, and three depth lines
 are one message. Stencil contents, the mask, ``ZMIN``, ``ZMAX``, bases and addresses
 are replaced by the version, and ``COMPRESSED`` and ``RAW`` are one state. Register
-writes are modelled only as a flush, and resets and the register clock are not
-modelled. The pipeline model gives the split path one cycle from the record to its
-result, so it says nothing about the 10-cycle split latency or about throughput.
+writes are modelled only as ``FLUSH`` and as ``CONTROL``, and the ``CONTROL`` register
+itself, its read answer, ``STATUS``, the resets and the register clock are not
+modelled. That leaves out that the core reset returns ``CACHE_OFF`` to 0 and the
+register-domain reset keeps it. The tag is the tile number, so the models do not check
+that the block rebuilds the victim's address from the stored tag and the index, which
+a forced miss relies on to write back to the address that it then reads. A run with
+the cache off has at most three split or merge commands. The pipeline model gives the
+split path one cycle from the record to its result, so it says nothing about the
+10-cycle split latency or about throughput, with ``CACHE_OFF`` at 0 or 1.
 
 Properties
 ----------
@@ -152,6 +195,11 @@ Properties
      - A fill reads the latest record, so a dirty record reaches the L2 before its
        index is filled again.
      - at each ``META_READ`` the L2 takes
+   * - data
+     - A forced miss on a line that holds the tile's own record reads back the version
+       that the line held, so the tile's own ``META_WRITE`` reaches the L2 before its
+       ``META_READ``.
+     - at each ``META_READ`` the L2 takes
    * - order
      - Depth writes reach the L2 in split order and merges leave on ``pk_out`` in
        merge order.
@@ -163,34 +211,52 @@ Properties
 
 Each model also has cover points for the collisions that matter (a command held by the
 check, a dirty victim written back, a flush writing back, a merge returning a split's
-tile), and a run that misses one fails.
+tile, a forced miss writing back the tile's own record, a merge returning a split's
+tile with the cache off), and a run that misses one fails.
 
 Results
 -------
 
-From ``make model`` on two threads:
+Both sets of figures are from ``make model`` on two threads, the release 1.1 ones
+from the run of the ``CONTROL`` change.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
+     - Release
      - States
      - Rules fired
      - Wall time
      - Result
    * - ``meta_protocol``
+     - 1.0
      - 1,459,211
      - 4,531,106
      - 36 s
      - no error
+   * - ``meta_protocol``
+     - 1.1, with ``CONTROL``
+     - 1,834,811
+     - 5,643,109
+     - 56 s
+     - no error
    * - ``meta_pipeline``
+     - 1.0
      - 574,545
      - 4,856,894
      - 53 s
      - no error
+   * - ``meta_pipeline``
+     - 1.1, with ``CONTROL``
+     - 753,620
+     - 6,399,874
+     - 77 s
+     - no error
 
-No counterexample was found against the rules of the interface specification. Every
-failing run while the models were written came from a fault in a model.
+No counterexample was found against the rules of the interface specification, with
+the cache on or off. Every failing run while the models were written came from a fault
+in a model.
 
 Rules the interface left open
 -----------------------------
@@ -254,18 +320,32 @@ Planted faults
      - one in-flight entry per index
      - Split A passes the check in cycle 1 and takes its entry in cycle 2. Split A
        passes the check in cycle 2 as well.
+   * - message
+     - 4, a fill need not wait for write-backs
+     - refill of the tile's own line read another version
+     - A ``CONTROL`` write sets ``CACHE_OFF``. Split A misses, reads version 0 and
+       commits version 1. The next split A misses on its own dirty line, and its
+       ``META_READ`` is accepted ahead of the ``META_WRITE`` of version 1.
    * - pipeline
      - 2, as message fault 2
-     - fill read a stale record
-     - Split A, split B (evicts A), split C and split A. C's fill and writes keep
-       the parked write-back of A waiting, and the second split of A misses and
-       sends its fill, which outranks it.
+     - refill of the tile's own line read another version, and with ``CACHE_OFF``
+       kept at 0, fill read a stale record
+     - Merge A, a ``CONTROL`` write that sets ``CACHE_OFF``, then split B twice. The
+       second split's forced miss parks B's version 1 record, and its fill reads
+       version 0. With the cache on, split A, split B (evicts A), split C and merge
+       A, where the fill of A outranks A's parked write-back.
    * - pipeline
      - 3, only misses hold an index
      - one in-flight entry per index, and with that invariant removed, fill over a
        valid line
      - Merge A and split A in consecutive cycles on an empty cache both pass, both
        miss and both fill index 0.
+   * - pipeline
+     - 4, fills go ahead of write-backs on ``pl_cmd``
+     - refill of the tile's own line read another version
+     - The commands of message fault 4. The second split's compare queues the
+       write-back of version 1 and the fill in the same cycle. The fill is picked
+       first, and the L2 takes it with version 0 in place.
 
 Scenarios for the testbench
 ---------------------------
@@ -306,3 +386,9 @@ returns the tile of the last split of that tile before it.
        been accepted.
      - The merge returns A as it was before the split, with the old mask and
        stencil bytes. A merge of A after that returns the split's tile.
+   * - Forced miss on the tile's own record
+     - Write ``CONTROL`` with ``CACHE_OFF`` at 1, then split A, split A and merge A,
+       with ``pl_cmd_ready`` toggling every cycle.
+     - The second split issues ``META_WRITE`` of A with the first split's record, then
+       ``META_READ`` of A, which returns that record. The merge does the same with the
+       second split's record and returns the second split's tile.

@@ -7,8 +7,8 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_CFLAGS := -O2 -mcx16
 
 # Every planted fault (model:FAULT) must make its model fail.
-MODEL_FAULTS := meta_protocol:1 meta_protocol:2 meta_protocol:3 \
-                meta_pipeline:1 meta_pipeline:2 meta_pipeline:3
+MODEL_FAULTS := meta_protocol:1 meta_protocol:2 meta_protocol:3 meta_protocol:4 \
+                meta_pipeline:1 meta_pipeline:2 meta_pipeline:3 meta_pipeline:4
 
 RUMUR ?= rumur
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck

@@ -7,12 +7,16 @@
 -- Tiles A (0) and B (1) share table index 0, and tile C (2) sits at index 1.
 -- The tag field holds the tile number, which is as good as T[23:8] here.
 -- Versions stand in for data, as in the message model.
+-- A CONTROL write flushes as FLUSH does and then sets cache_off, which makes
+-- every tag compare miss.
 
 -- FAULT selects a planted fault for the check that must fail (0 is none):
 -- 1 an entry is taken one cycle after the hazard check instead of in it,
 -- 2 the victim's write-back leaves the entry for a queue of lowest
 -- priority, so the entry can retire before it is sent,
--- 3 only a miss holds its index, so hits and lookups in the pipeline pass.
+-- 3 only a miss holds its index, so hits and lookups in the pipeline pass,
+-- 4 fills go ahead of write-backs on pl_cmd, so a forced miss can read its
+-- tile's record before its own write-back of it.
 
 const
   COMMANDS : 4;
@@ -28,7 +32,7 @@ type
   slot_t : 0..MERGE_SLOTS-1;
   version_t : 0..COMMANDS;
   seq_t : 0..COMMANDS;
-  op_t : enum { SPLIT, MERGE, FLUSH };
+  op_t : enum { SPLIT, MERGE, FLUSH, CONTROL };
   phase_t : enum { OUTPUT, COMPARE, MISS, FILL_WAIT, WORK };
   code_t : enum { DEPTH_WRITE, STENCIL_WRITE, META_WRITE, DEPTH_READ, STENCIL_READ, META_READ };
   walk_t : enum { WALK_IDLE, WALK_CHECK, WALK_OUTPUT, WALK_COMPARE, WALK_SEND, WALK_DONE };
@@ -54,6 +58,8 @@ type
     wb_pending : boolean;
     wb_word : table_word;
     fill_pending : boolean;
+    own_line : boolean;
+    own_version : version_t;
     rec : record_t;
     computed : boolean;
     new_clear : boolean;
@@ -105,7 +111,11 @@ var
   head_valid : boolean;
   head_op : op_t;
   head_tile : tile_t;
-  flushes : 0..1;
+  head_value : boolean;
+  flushes : 0..2;
+
+  -- CONTROL.CACHE_OFF
+  cache_off : boolean;
 
   -- tables (macros) and the valid and dirty flops
   table : array [index_t] of table_word;
@@ -193,7 +203,9 @@ begin
   head_valid := false;
   undefine head_op;
   undefine head_tile;
+  undefine head_value;
   flushes := 0;
+  cache_off := false;
   for i : index_t do
     undefine table[i];
     valid[i] := false;
@@ -240,18 +252,23 @@ begin
 end;
 
 -- Packed command source: the next command may wait any number of cycles.
+-- A run has at most two register writes, each FLUSH or CONTROL with either value.
 
-ruleset o : op_t; t : tile_t do
+ruleset o : op_t; t : tile_t; v : boolean do
   rule "present command"
-    !head_valid & issued < COMMANDS & (o != FLUSH | (t = 0 & flushes = 0))
+    !head_valid & issued < COMMANDS & (o = CONTROL | !v)
+    & ((o != FLUSH & o != CONTROL) | (t = 0 & flushes < 2))
   ==>
   begin
     head_valid := true;
     head_op := o;
     head_tile := t;
+    if o = CONTROL then
+      head_value := v;
+    endif;
     issued := issued + 1;
-    if o = FLUSH then
-      flushes := 1;
+    if o = FLUSH | o = CONTROL then
+      flushes := flushes + 1;
     endif;
   end;
 end;
@@ -406,27 +423,37 @@ ruleset ready : boolean; out_ready : boolean; new_clear : boolean do
       undefine table[walk_index];
       walk := WALK_SEND;
     elsif old_walk = WALK_DONE & (!old_command.valid | ready) then
+      if head_op = CONTROL then
+        cache_off := head_value;
+      endif;
       walk := WALK_IDLE;
       walk_index := 0;
       head_valid := false;
       undefine head_op;
       undefine head_tile;
-    elsif old_walk = WALK_IDLE & head_valid & head_op = FLUSH & drained() then
+      undefine head_value;
+    elsif old_walk = WALK_IDLE & head_valid & (head_op = FLUSH | head_op = CONTROL) & drained() then
       walk := WALK_CHECK;
       walk_index := 0;
     endif;
 
-    -- Lookup stage 3: compare the tag and act
+    -- Lookup stage 3: compare the tag and act. With the cache off, a line
+    -- that holds the tile's own record is a victim like any other, and the
+    -- refill must bring back the version that the line held.
     for x : entry_t do
       if old[x].busy & old[x].phase = COMPARE then
         i := index_of(old[x].tile);
-        if old_valid[i] & old[x].word.tag = old[x].tile then
+        if old_valid[i] & old[x].word.tag = old[x].tile & !cache_off then
           entries[x].rec := old[x].word.rec;
           entries[x].phase := WORK;
         else
           if old_valid[i] & old_dirty[i] then
             entries[x].wb_pending := true;
             entries[x].wb_word := old[x].word;
+          endif;
+          if old_valid[i] & old[x].word.tag = old[x].tile then
+            entries[x].own_line := true;
+            entries[x].own_version := old[x].word.rec.version;
           endif;
           valid[i] := false;
           dirty[i] := false;
@@ -460,7 +487,8 @@ ruleset ready : boolean; out_ready : boolean; new_clear : boolean do
 
     -- Lookup stage 1: hazard check, entry and table read in one cycle
     accept := false;
-    if head_valid & head_op != FLUSH & old_walk = WALK_IDLE & !port_busy & !late_valid then
+    if head_valid & head_op != FLUSH & head_op != CONTROL & old_walk = WALK_IDLE & !port_busy
+       & !late_valid then
       found := false;
       for x : entry_t do
         if !old[x].busy & !found then
@@ -491,6 +519,7 @@ ruleset ready : boolean; out_ready : boolean; new_clear : boolean do
       endif;
       late_entry.wb_pending := false;
       late_entry.fill_pending := false;
+      late_entry.own_line := false;
       late_entry.depth_sent := false;
       late_entry.stencil_sent := false;
       late_entry.has_slot := false;
@@ -564,6 +593,10 @@ ruleset ready : boolean; out_ready : boolean; new_clear : boolean do
           undefine entries[old_command.owner].wb_word;
         endif;
       elsif old_command.code = META_READ then
+        if old[old_command.owner].own_line then
+          assert l2_rec[old_command.tile].version = old[old_command.owner].own_version
+            "refill of the tile's own line read another version";
+        endif;
         assert l2_rec[old_command.tile].version = committed[old_command.tile] "fill read a stale record";
         returns[L2_DELAY-1].valid := true;
         returns[L2_DELAY-1].code := META_READ;
@@ -624,7 +657,7 @@ ruleset ready : boolean; out_ready : boolean; new_clear : boolean do
           wb_found := true;
           wb_entry := x;
         endif;
-        if view[x].fill_pending & (!view[x].wb_pending | FAULT = 2) then
+        if view[x].fill_pending & (!view[x].wb_pending | FAULT = 2 | FAULT = 4) then
           fill_found := true;
           fill_entry := x;
         endif;
@@ -640,7 +673,7 @@ ruleset ready : boolean; out_ready : boolean; new_clear : boolean do
         endif;
       endif;
     end;
-    if FAULT = 2 then
+    if FAULT = 2 | (FAULT = 4 & fill_found) then
       wb_found := false;
     endif;
     if !command.valid then
@@ -775,7 +808,7 @@ liveness "every accepted command finishes"
 -- Collisions that the run must reach
 
 cover "a command waits on the hazard check"
-  head_valid & head_op != FLUSH
+  head_valid & head_op != FLUSH & head_op != CONTROL
   & exists x : entry_t do entries[x].busy & index_of(entries[x].tile) = index_of(head_tile) end;
 
 cover "a dirty victim is written back"
@@ -789,3 +822,11 @@ cover "a merge returns a split's tile"
 
 cover "a merge of a clear tile skips the stencil read"
   exists y : slot_t do slots[y].busy & slots[y].rec.stencil_clear & slots[y].depth_in end;
+
+cover "a forced miss writes back the tile's own record"
+  exists x : entry_t do
+    entries[x].busy & entries[x].wb_pending & entries[x].wb_word.tag = entries[x].tile
+  end;
+
+cover "a merge with the cache off returns a split's tile"
+  cache_off & exists y : slot_t do slots[y].busy & slots[y].version > 0 & slots[y].depth_in end;

@@ -4,11 +4,15 @@
 -- Versions stand in for data: every split writes the next version of its tile
 -- into the planes and the record, and a merge must return the version of the
 -- last split of its tile before it in command order.
+-- A CONTROL write flushes as FLUSH does and then sets cache_off, which makes
+-- every lookup miss.
 
 -- FAULT selects a planted fault for the check that must fail (0 is none):
 -- 1 hazard check off, 2 the victim's write-back leaves the entry for a
 -- queue of lowest priority, so the entry can retire before it is sent,
--- 3 merge takes the record from the table at read-out instead of its own copy.
+-- 3 merge takes the record from the table at read-out instead of its own copy,
+-- 4 a fill need not wait for write-backs, so a forced miss can read its
+-- tile's record before its own write-back of it.
 
 const
   COMMANDS : 4;
@@ -24,7 +28,7 @@ type
   version_t : 0..COMMANDS;
   seq_t : 0..COMMANDS;
   count_t : 0..COMMANDS;
-  op_t : enum { SPLIT, MERGE, FLUSH };
+  op_t : enum { SPLIT, MERGE, FLUSH, CONTROL };
   phase_t : enum { LOOKUP, MISS, FILL_WAIT, WORK };
   kind_t : enum { DEPTH, STENCIL };
 
@@ -36,6 +40,7 @@ type
   command_t : record
     op : op_t;
     tile : tile_t;
+    value : boolean;
   end;
 
   entry_rec : record
@@ -49,6 +54,8 @@ type
     wb_tile : tile_t;
     wb_rec : record_t;
     fill_pending : boolean;
+    own_line : boolean;
+    own_version : version_t;
     rec : record_t;
     computed : boolean;
     new_clear : boolean;
@@ -99,7 +106,10 @@ var
   issued : count_t;
   head_valid : boolean;
   head : command_t;
-  flushes : 0..1;
+  flushes : 0..2;
+
+  -- CONTROL.CACHE_OFF
+  cache_off : boolean;
 
   -- order counters
   split_seq : seq_t;
@@ -248,6 +258,7 @@ begin
   issued := 0;
   head_valid := false;
   flushes := 0;
+  cache_off := false;
   split_seq := 0;
   merge_seq := 0;
   split_write_turn := 0;
@@ -284,18 +295,23 @@ begin
   end;
 end;
 
--- Packed command source
+-- Packed command source, with at most two register writes, each FLUSH or
+-- CONTROL with either value
 
-ruleset o : op_t; t : tile_t do
+ruleset o : op_t; t : tile_t; v : boolean do
   rule "present command"
-    !head_valid & issued < COMMANDS & (o != FLUSH | (t = 0 & flushes = 0))
+    !head_valid & issued < COMMANDS & (o = CONTROL | !v)
+    & ((o != FLUSH & o != CONTROL) | (t = 0 & flushes < 2))
   ==>
   begin
     head_valid := true;
     head.op := o;
     head.tile := t;
+    if o = CONTROL then
+      head.value := v;
+    endif;
     issued := issued + 1;
-    if o = FLUSH then
+    if o = FLUSH | o = CONTROL then
       flushes := flushes + 1;
     endif;
   end;
@@ -305,7 +321,8 @@ end;
 
 ruleset e : entry_t do
   rule "accept command"
-    head_valid & head.op != FLUSH & !flush_active & !entries[e].busy & !hazard(head.tile)
+    head_valid & head.op != FLUSH & head.op != CONTROL & !flush_active & !entries[e].busy
+    & !hazard(head.tile)
   ==>
   begin
     entries[e].busy := true;
@@ -314,6 +331,7 @@ ruleset e : entry_t do
     entries[e].phase := LOOKUP;
     entries[e].wb_pending := false;
     entries[e].fill_pending := false;
+    entries[e].own_line := false;
     entries[e].depth_sent := false;
     entries[e].stencil_sent := false;
     entries[e].has_slot := false;
@@ -335,7 +353,8 @@ ruleset e : entry_t do
 end;
 
 -- Lookup: a hit copies the record into the entry, a miss hands a dirty
--- victim to the write-back queue and waits to fill.
+-- victim to the write-back queue and waits to fill. With the cache off, a
+-- line that holds the tile's own record is a victim like any other.
 
 ruleset e : entry_t do
   rule "lookup"
@@ -344,7 +363,7 @@ ruleset e : entry_t do
   var i : index_t;
   begin
     i := index_of(entries[e].tile);
-    if cache[i].valid & cache[i].tag = entries[e].tile then
+    if cache[i].valid & cache[i].tag = entries[e].tile & !cache_off then
       entries[e].rec := cache[i].rec;
       entries[e].phase := WORK;
     else
@@ -352,6 +371,10 @@ ruleset e : entry_t do
         entries[e].wb_pending := true;
         entries[e].wb_tile := cache[i].tag;
         entries[e].wb_rec := cache[i].rec;
+      endif;
+      if cache[i].valid & cache[i].tag = entries[e].tile then
+        entries[e].own_line := true;
+        entries[e].own_version := cache[i].rec.version;
       endif;
       undefine cache[i];
       cache[i].valid := false;
@@ -389,10 +412,14 @@ end;
 
 ruleset e : entry_t do
   rule "pl_cmd META_READ"
-    entries[e].busy & entries[e].fill_pending & (FAULT = 2 | !entries[e].wb_pending)
-    & !writeback_waiting()
+    entries[e].busy & entries[e].fill_pending
+    & (FAULT = 2 | FAULT = 4 | !entries[e].wb_pending) & (FAULT = 4 | !writeback_waiting())
   ==>
   begin
+    if entries[e].own_line then
+      assert l2_rec[entries[e].tile].version = entries[e].own_version
+        "refill of the tile's own line read another version";
+    endif;
     l2_meta_read(entries[e].tile);
     entries[e].fill_pending := false;
     entries[e].phase := FILL_WAIT;
@@ -615,7 +642,8 @@ end;
 -- and clears every valid bit.
 
 rule "flush starts"
-  head_valid & head.op = FLUSH & !flush_active & entries_free() & slots_free()
+  head_valid & (head.op = FLUSH | head.op = CONTROL) & !flush_active & entries_free()
+  & slots_free()
 ==>
 begin
   flush_active := true;
@@ -641,6 +669,9 @@ rule "flush done"
   flush_active & flush_index = 2 & !spill_valid
 ==>
 begin
+  if head.op = CONTROL then
+    cache_off := head.value;
+  endif;
   flush_active := false;
   flush_index := 0;
   head_valid := false;
@@ -695,7 +726,7 @@ liveness "every accepted command finishes"
 -- Collisions that the run must reach
 
 cover "a command waits on the hazard check"
-  head_valid & head.op != FLUSH
+  head_valid & head.op != FLUSH & head.op != CONTROL
   & exists e : entry_t do entries[e].busy & index_of(entries[e].tile) = index_of(head.tile) end;
 
 cover "a dirty victim is written back"
@@ -712,3 +743,9 @@ cover "a merge waits on pk_out while a split of its tile commits"
     slots[s].busy & entries[e].busy & entries[e].op = SPLIT & entries[e].committed
     & entries[e].tile = slots[s].tile
   end end;
+
+cover "a forced miss writes back the tile's own record"
+  exists e : entry_t do entries[e].busy & entries[e].wb_pending & entries[e].wb_tile = entries[e].tile end;
+
+cover "a merge with the cache off returns a split's tile"
+  cache_off & exists s : slot_t do slots[s].busy & slots[s].version > 0 & slots[s].depth_in end;
