@@ -12,6 +12,7 @@ help:
 	@echo "make model     model checks of the metadata protocol and pipeline"
 	@echo "make place     synthesis, floorplan and placement"
 	@echo "make signoff   the whole block to GDS, then sign-off"
+	@echo "make eco       release 1.1: the ECO on the routed database of release 1.0"
 
 -include tools/tools.mk
 -include mk/model.mk
@@ -22,4 +23,5 @@ help:
 -include mk/own_checks.mk
 -include mk/flow.mk
 -include mk/views.mk
+-include mk/eco.mk
 -include mk/ci.mk

@@ -1058,6 +1058,69 @@ netlist to it. Hold repair has no delay cells and uses buffers of unit drive and
 SLVT is used only where a path needs it and is held to 32% of placed instances, counted
 without tap, filler and decap cells. The timing budget assumes RVT flops.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 (``CONTROL.CACHE_OFF``) is made as an ECO on the routed database of
+release 1.0, which ``make`` still rebuilds from the unchanged ``rtl/`` and flow. The
+RTL, testbench and reference model changes are patches in ``eco/``, which the build
+applies to a copy (``mk/eco.mk``). ``flow/eco.tcl`` edits the routed database, and the
+flow's own route, fill and final stages carry the result on.
+
+The edits are made at the D pins of the registers that the patch changes. Each such
+register keeps its old next-state logic, and one or two new gates in front of its D pin
+add the new term, so every edit can be read against one line of ``eco/rtl.patch``.
+Cells and nets are found by register names, which synthesis keeps, and every new cell
+and net is named ``eco_*``. All registers are scan flops with only an inverted output,
+so the edits read the complement of each register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL patch
+     - Cells added
+     - What they compute
+   * - ``cmd_addr == ADDR_CONTROL``
+     - NOR2, AND3
+     - the address decode of 6, shared by the edits below
+   * - ``ADDR_CONTROL: cfg_cache_off <= cmd_wdata[0]`` in ``CORE_APPLY``, and the
+       reset to 0
+     - NAND2, NOR2, AND2, INV, AO22, NOR2
+     - the state decode of ``CORE_APPLY``, the write enable and the next value, with
+       the core reset taken from the nearest leaf of its buffer tree
+   * - ``logic cfg_cache_off``
+     - scan flop ``u_reg_port.cfg_cache_off``
+     - the register, on the clock leaf and scan enable of the register port's state,
+       stitched into the chain in front of the nearest chain flop
+   * - ``(cmd_addr <= ADDR_FLUSH) | (cmd_addr == ADDR_CONTROL)``
+     - NAND3, NOR2, INV, AND2, three AO21
+     - in ``CORE_DRAIN`` with address 6, bit 2 of the old next state marks the end of
+       the drain, which now goes to ``CORE_FLUSH`` with ``flush_start`` set
+   * - ``ADDR_CONTROL: read_value = {31'b0, cfg_cache_off}``
+     - INV, AO21
+     - bit 0 of the read answer, which was 0 for address 6
+   * - ``second_hit = ... & ~cfg_cache_off``
+     - AND2, NOR3, OR2
+     - ``act_hit`` takes the masked compare, and ``act_victim_dirty`` gains
+       ``valid & dirty & CACHE_OFF``
+
+The flush edit relies on the state machine's own outcomes: in ``CORE_DRAIN`` with
+address 6 the old next state can only be ``CORE_DRAIN``, ``CORE_APPLY`` or 0 in reset.
+Taking bit 2 of it as the end of the drain puts one gate behind each late next-state
+net. A first version that recomputed the condition from all three bits put four gates
+there and missed setup by 60 ps at global route.
+
+The new cells are put down at the mean place of the cells that they join. Every other
+placed cell is locked while the legaliser moves them to free sites, so no start cell
+moves. Filler and decap cells give up their sites first, and the fill stage puts them
+back in every gap left. The wires of every net whose pins changed are torn up and
+routed again, incrementally. Repair may size and buffer only the new cells and nets,
+since every other cell and net of the start is held. The ECO's own sign-off
+configuration (``signoff/dsplane_eco.toml``) freezes the ports, pins, pin order,
+outline and placement against release 1.0's routed DEF, and bounds the cells added,
+the cells moved (none) and the nets rerouted. Its ``files.synth`` is the patched RTL
+synthesized on its own, against which the final netlist is proven.
+
 Verification
 ------------
 

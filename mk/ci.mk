@@ -1,7 +1,8 @@
 # What CI runs on every landing: the own tests, the function checks on the RTL,
 # the flow at full size through detailed routing with its gates, the early
-# sign-off run on the placed block, and equivalence of the synthesized and the
-# final netlist with the RTL.
+# sign-off run on the placed block, equivalence of the synthesized and the
+# final netlist with the RTL, and the release 1.1 ECO on the routed database
+# that the flow built, with its function checks, gates and equivalence proof.
 
 SIGNOFF_CONFIG := signoff/dsplane.toml
 CI_OUT := $(BUILD)/signoff/ci
@@ -16,12 +17,13 @@ FLOW_GATES := 3_place:place 4_cts:cts:hold 5_hold:hold 6_1_global_route:global_r
 
 .PHONY: test test-scripts test-function test-flow test-gates test-early test-equiv test-own
 
-test: test-scripts test-function test-gates test-early test-equiv test-own
+test: test-scripts test-function test-gates test-early test-equiv test-own test-eco
 
 test-scripts: test-checks test-floorplan-check test-own-checks test-view-checks
 	python3 tests/test_ref.py
 	python3 tests/test_flow_gate.py
 	python3 tests/test_pin_order.py
+	python3 tests/test_eco_chains.py
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function -j $(THREADS)
@@ -53,9 +55,23 @@ test-own: test-flow
 	$(MAKE) --no-print-directory own-reset-check-netlist
 	$(MAKE) --no-print-directory own-clock-check
 
+# Release 1.1: the patched reference model's tests, the function checks of the
+# ECO configuration, the ECO on this flow's routed database with its gates, the
+# scan shift through its chains, and its final netlist proven equal to the
+# patched RTL, after the same proof has failed on the release 1.0 netlist
+.PHONY: test-eco
+test-eco: test-flow
+	$(MAKE) --no-print-directory eco-ref
+	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory eco-gates
+	$(MAKE) --no-print-directory own-scan-shift OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_OWN_DIR)
+	$(MAKE) --no-print-directory eco-equiv-unpatched
+	$(MAKE) --no-print-directory eco-equiv
+
 # The whole block from the RTL to GDS and its views, then every sign-off check,
 # the own checks and the view checks, each of which runs even when one before it
-# fails. SIGNOFF_FLAGS passes --record or --release to the sign-off run.
+# fails, and then the same for the release 1.1 ECO (mk/eco.mk). SIGNOFF_FLAGS
+# passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 # The sign-off run gets THREADS cores, but never all of the machine's: its timing
 # audit is one long single-threaded session, and is kept a core of its own.
@@ -68,4 +84,5 @@ signoff: final gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
