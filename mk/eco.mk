@@ -20,7 +20,7 @@ ECO_SIGNOFF_CONFIG := signoff/dsplane_eco.toml
 
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
 ECO_COPIED := $(shell cat $(SYNTH_FILE_LIST)) $(SYNTH_FILE_LIST) $(wildcard tb/*.sv) \
-	model/dsplane_ref.py tests/test_ref.py design.json
+	model/dsplane_ref.py tests/test_ref.py $(wildcard tests/cases/*) design.json
 
 .PHONY: eco eco-src eco-synth eco-edit eco-route eco-fill eco-final eco-gds eco-views \
 	eco-check-views eco-own-checks eco-gates eco-check-stages eco-equiv eco-equiv-unpatched \
@@ -38,7 +38,7 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp tests/test_ref.py $(ECO_SRC)/tests/
+	cp -r tests/test_ref.py tests/cases $(ECO_SRC)/tests/
 	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do \
 		patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$$patch || exit 1; done
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(SYNTH_FILE_LIST) > $(ECO_SRC)/rtl/files.f

@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 100
 
 [[mode]]
 name = "func"
