@@ -239,9 +239,13 @@ netlist the block draws 207 mW at TT, 167 mW of it in the macros' typical views
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database, under
-``build/views``, and ``make check-views`` checks each as the partition uses it. Both
-run at the end of ``make signoff``.
+Release 1.1 is the one handed off. ``make views`` builds its views from the ECO
+database under ``build/eco/views``, and release 1.0's from the flow's database under
+``build/views``. ``make eco-check-views`` and ``make check-views`` check each set as
+the partition uses it, and both run in ``make signoff``. The ECO moves no pin and
+changes no port, so the 1.1 views drop into a partition built against 1.0's. Its
+timing at the ports is within a few picoseconds of 1.0's, because only the register
+port's core logic and the metadata controller's tag compare changed inside.
 
 .. list-table::
    :header-rows: 1

@@ -151,6 +151,12 @@ eco-gates: eco-final eco-check-stages
 	done
 
 # Hand-off views of the ECO database, and their checks
+# Release 1.1 is the one handed off, so 'make views' builds its views as well
+# as release 1.0's. The views make of the ECO names its own VIEW_DIR.
+ifeq ($(VIEW_DIR),$(BUILD)/views)
+views: eco-views
+endif
+
 eco-views: eco-final eco-gds
 	$(MAKE) --no-print-directory views VIEW_DIR=$(ECO_VIEW_DIR) VIEW_FLOW_DIR=$(ECO_FLOW_DIR)
 
