@@ -243,9 +243,10 @@ Release 1.1 is the one handed off. ``make views`` builds its views from the ECO
 database under ``build/eco/views``, and release 1.0's from the flow's database under
 ``build/views``. ``make eco-check-views`` and ``make check-views`` check each set as
 the partition uses it, and both run in ``make signoff``. The ECO moves no pin and
-changes no port, so the 1.1 views drop into a partition built against 1.0's. Its
-timing at the ports is within a few picoseconds of 1.0's, because only the register
-port's core logic and the metadata controller's tag compare changed inside.
+changes no port, so the 1.1 views drop into a partition built against 1.0's. The
+view checks' flat timing of all 10,304 port arcs differs from 1.0's by 1.6 ps at most
+at SS and 0.7 ps at FF (``reg_rdata[17]``), because only the register port's core
+logic and the metadata controller's tag compare changed inside (run E1's database).
 
 .. list-table::
    :header-rows: 1

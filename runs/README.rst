@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the main figures of
-run S8 as ``signoff run --record`` wrote them, for the command's ``record`` check. Slack is at the slow corner in ``func`` unless
+run S8 (``dsplane``, release 1.0) and of run E1 (``dsplane_eco``, release 1.1) as
+``signoff run --record`` wrote them, for the command's ``record`` check. Slack is at the slow corner in ``func`` unless
 stated, hold at the worst corner. Area is standard-cell area without tap, filler and
 decap. Figures that rest on the SRAM macros use their typical-only views and are
 estimates.

@@ -24,3 +24,32 @@ dsplane,split_tile_lane_cycles,64
 dsplane,synth_cells,67266
 dsplane,timed_endpoints,115808
 dsplane,wire_length_um,897748
+dsplane_eco,bench_cache_cleared_split_latency_cycles,8
+dsplane_eco,bench_cache_off_merge_tile_cycles,4
+dsplane_eco,bench_cache_off_mixed_tile_cycles,7.175
+dsplane_eco,bench_cache_off_split_tile_cycles,4
+dsplane_eco,bench_column_merge_tile_cycles,4
+dsplane_eco,bench_column_split_tile_cycles,4
+dsplane_eco,bench_lanes,16
+dsplane_eco,bench_merge_tile_cycles,4
+dsplane_eco,bench_mixed_tile_cycles,7.234
+dsplane_eco,bench_split_latency_cycles,8
+dsplane_eco,bench_split_tile_cycles,4
+dsplane_eco,bench_tworow_merge_tile_cycles,4
+dsplane_eco,bench_tworow_split_tile_cycles,4
+dsplane_eco,cell_area_um2,15774.1
+dsplane_eco,core_area_um2,32481.3
+dsplane_eco,die_area_um2,33313
+dsplane_eco,excepted_endpoints,292
+dsplane_eco,exceptions,8
+dsplane_eco,hold_slack_ns,0.00663
+dsplane_eco,max_delays_ns,0.714
+dsplane_eco,merge_tile_lane_cycles,64
+dsplane_eco,mixed_tile_lane_cycles,115.744
+dsplane_eco,period_ns,0.714
+dsplane_eco,power_mw,207.035
+dsplane_eco,setup_slack_ns,0.039399
+dsplane_eco,split_tile_lane_cycles,64
+dsplane_eco,synth_cells,67311
+dsplane_eco,timed_endpoints,115812
+dsplane_eco,wire_length_um,898095
