@@ -414,7 +414,9 @@ route and the text.
      - serious
      - The scoreboard, the reference model and the register test learn ``CONTROL``,
        and new runs set the bit, in patches in ``eco/``.
-     - The patched bench's cache-off runs; sign-off's mutants on the patched RTL.
+     - ``+test=cache_off``, ``+test=control_write``, ``+test=cache_off_resets`` and
+       ``+test=workload_cache_off`` of the patched bench, which fail on the 1.0 RTL;
+       the patched reference model's tests.
    * - 36
      - With the bit set, split ``A`` commits version 1 and merge ``A`` queues the
        write-back of ``A`` and the fill of ``A`` in one cycle. Only the write-back's
@@ -440,23 +442,26 @@ route and the text.
        text said later lookups hit, but the third misses and writes ``B`` back if dirty.
      - minor
      - Later lookups behave as under "Metadata cache".
-     - Patched ``+test=directed``.
+     - ``+test=cache_off`` and ``+test=control_write``, where the scoreboard predicts
+       every metadata command of each line.
    * - 39
      - With the bit set, merge ``A``, split ``B``, merge ``A``: the text said the line is
        clean without a split of ``A`` between, but the second merge writes ``B`` back.
      - minor
      - "With no split of any tile of that line between them".
-     - Patched ``+test=directed``.
+     - ``+test=cache_off`` and ``+test=control_write``, where the scoreboard predicts
+       every metadata command of each line.
    * - 40
      - "``STATUS`` counts the entries as before" read as the same counts as with the
        cache on. After split ``A`` and merge ``A`` with the bit set the block gives one
        valid and no dirty entry, where the cache on gives one of each.
      - minor
      - Stated with that example.
-     - Patched ``+test=directed`` (``STATUS`` after a drain).
+     - ``+test=cache_off`` (``STATUS`` after each drain, split then merge of one tile).
    * - 41
      - The specification's reset table left ``CONTROL`` out of what ``rst_n`` clears,
        and the interface counted only ``FLUSH`` writes as flushes.
      - minor
      - Both corrected.
-     - Patched ``+test=reset_core`` with the bit set.
+     - ``+test=cache_off_resets``: ``CONTROL`` reads 0 after a core reset and 1 after a
+       register domain reset.

@@ -1158,6 +1158,31 @@ periods and checks every port transfer against the model.
      - Both resets together at their minimum lengths, in mid-traffic and in each cycle
        of a transfer between the clocks.
 
+Release 1.1's bench, built from the patches in ``eco/``, adds four runs. Its scoreboard
+and the reference model know ``CONTROL`` and the forced miss, and the bench checks that
+every ``META_READ`` returns the record of the last ``META_WRITE`` to its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=cache_off``
+     - ``CONTROL``'s reset value and read-back, writes to addresses 7 to 15, a flush on
+       every ``CONTROL`` write, one ``META_READ`` for every command with the bit set,
+       the tile's own dirty record written back before its fill, the collision cases
+       and model-check scenarios with the bit set, and hits once it is cleared.
+   * - ``+test=control_write``
+     - ``CONTROL`` written in each direction in sustained traffic, then random traffic
+       with random back-pressure and random writes of ``CONTROL``, ``FLUSH`` or an
+       unused address.
+   * - ``+test=cache_off_resets``
+     - each reset in mid-traffic with the bit set, a core reset in every cycle of a
+       ``CONTROL`` write, and each reset during its flush.
+   * - ``+test=workload_cache_off``
+     - the three tile rates with the bit set and every command missing on its own
+       record, then the split latency on hits once it is cleared.
+
 ``make sim-lanes8`` runs the bench at 8 lanes. The L2 model in the bench resets with
 ``rst_n`` and drops partial transfers and outstanding reads, as the L2 slice does.
 
