@@ -241,3 +241,33 @@ estimates.
      - 0 beyond a stock block's, on 237 of 338 windows with R1
      - 15,772
      - `d1_drc_windows.rst <d1_drc_windows.rst>`__
+   * - E1
+     - release 1.1, the ECO on R1's database, 82,021 logic instances (21 added)
+     - ``signoff run --record`` on the ECO configuration: SIGNOFF PASS
+     - +39.4
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 beyond a stock block's
+     - 15,774
+     - `e1_eco_release_1_1.rst <e1_eco_release_1_1.rst>`__
+   * - R2
+     - releases 1.0 and 1.1, clean clone of 1162168
+     - ``make signoff`` with the release bars on both configurations: SIGNOFF PASS on both
+     - +39.7 (1.0), +39.4 (1.1)
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 beyond a stock block's
+     - 15,774
+     - `e1_eco_release_1_1.rst <e1_eco_release_1_1.rst>`__
+   * - D9 to D16
+     - as E1
+     - ``--only drc`` on the ECO configuration with seeds 1 to 8
+     - as E1
+     - 0
+     - as E1
+     - 0
+     - 0 beyond a stock block's, on 6 of the 7 windows that hold the ECO's cells
+     - 15,774
+     - `e1_eco_release_1_1.rst <e1_eco_release_1_1.rst>`__

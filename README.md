@@ -20,11 +20,18 @@ band along the west edge, where the 2,508 pins of the L2 slice interface sit.
 
 ## Status
 
-Release 1.0.1 is the current release. Its layout is release 1.0's, byte for byte, and
-`make` rebuilds it from this checkout. Run R1, `make signoff` with
-`SIGNOFF_FLAGS=--release` in a clean clone of commit d1678aa with an empty `build/`,
-beside the locked limits, gave **SIGNOFF PASS** under the release bars against the
-record of run S8, with 29 checks passed and 5 not applicable. The own checks (scan shift, reset and clock) and the view checks pass.
+Release 1.1 is the current release. It adds register 6, `CONTROL`, whose bit 0
+(`CACHE_OFF`) makes every metadata lookup miss, so that bring-up can tell a stale
+record from a datapath fault. It is made as an ECO on the routed database of release
+1.0: 21 cells added at the registers that change, no placed cell moved, 42 nets
+rerouted, and the timing of release 1.0 kept (record E1). `rtl/` and the flow stay as
+release 1.0 has them, and `make` rebuilds both databases from this checkout. Run R2,
+`make signoff` with `SIGNOFF_FLAGS=--release` in a clean clone of commit 1162168 with
+an empty `build/`, beside the locked limits, gave **SIGNOFF PASS** under the release bars on both
+configurations: release 1.0 against the record of run S8 (29 checks passed, 5 not
+applicable) and release 1.1 against that of run E1 (30 passed, 4 not applicable). The
+own checks (scan shift, reset and clock) and the view checks pass on both databases,
+which R2 rebuilt equal byte for byte to R1's and E1's.
 
 The clock skew is now held to a budget derived from the planned tree, 52.5 ps at SS and
 35 ps at FF, in place of the 30 ps that the plan first allocated before any tree
@@ -40,7 +47,8 @@ The RTL is frozen at commit a18e7b5, and the outline with it: 129.06 by 258.12 u
 
 Every figure is from run R1, the clean-clone release run of commit d1678aa (release
 1.0.1), unless the row names another run. R1's layout is S8's byte for byte, and its
-sign-off figures equal S8's record. Figures that rest on the SRAM macros use their
+sign-off figures equal S8's record. Release 1.1's database gives the same figures
+within 0.3 ps unless a row gives its own (run E1, and the table after this one). Figures that rest on the SRAM macros use their
 typical-only views and are estimates.
 
 | target | limit | measured | run |
@@ -78,6 +86,18 @@ typical-only views and are estimates.
 | hand-off views | each checked as the partition uses it | LEF, Liberty (0.81 ps at most), netlist and SPEF pass | R1, view checks |
 | power, workload at TT | none | 207 mW, 167 mW of it in the macro views (estimate) | R1 |
 
+Release 1.1, the ECO on release 1.0's routed database, against its own targets:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| cells added, moved, nets rerouted | at most 40, 0, at most 100 | 21, 0, 42 | E1 |
+| ports, pins, pin order, outline, placement of the start | unchanged | 0 changes each | E1 |
+| setup at SS, hold at FF | at least 0 | +39.4 ps (1.0: +39.7), +6.6 ps (1.0: +6.6) | E1 |
+| equivalence of the ECO netlist with the patched RTL | proven | equivalent (sign-off against the patched RTL's own synthesis, and the project's own proof in CI, which fails on release 1.0's netlist) | E1, CI |
+| tile rates with `CACHE_OFF` at 1 | 4, 4 and 8 cycles | 4.0, 4.0 and 7.18 cycles | E1 bench |
+| mutants, coverage on the patched RTL | at least 1.0's | 96.7% and 100%, 99.8% and 99.5% | E1 |
+| scan shift through every chain | passes | 16 chains, 27,509 flops (the new register in chain 7) | E1, own check |
+
 ## Building and testing
 
 The test command, which CI runs on every landing, is
@@ -88,8 +108,11 @@ It runs the project's own script tests, the sign-off command's lock, design, ben
 mutant and coverage checks on the RTL, the flow at full size through detailed routing
 with each stage's figures held to `signoff/pending`, the cell list at every stage and
 the planned size at placement, the floorplan and scan targets, the early sign-off run
-on the placed block, the scan shift, the reset check and the clock check on the routed block, and the
-equivalence proofs of the synthesized and the final netlist. Other targets:
+on the placed block, the scan shift, the reset check and the clock check on the routed block, the
+equivalence proofs of the synthesized and the final netlist, and release 1.1: the
+patched model's tests and bench, the ECO on the routed database with its gates and
+scan shift, and its equivalence proof, after the same proof has failed on release
+1.0's netlist. It took 27 minutes on a clean clone of 46117d0. Other targets:
 
 | target | what it does |
 |---|---|
@@ -99,7 +122,10 @@ equivalence proofs of the synthesized and the final netlist. Other targets:
 | `make gds` | the merged GDS and the layout pictures |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make check-views` | the partition's checks of the views |
-| `make signoff` | the whole block from a clean checkout, then the sign-off command, the own checks and the view checks (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | release 1.0 and the 1.1 ECO from a clean checkout, then for each the sign-off command, the own checks and the view checks (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make eco` | release 1.1: the patches of `eco/` on a copy, and the ECO on release 1.0's routed database, to GDS in `build/eco/flow` |
+| `make eco-views`, `make eco-check-views` | release 1.1's hand-off views in `build/eco/views`, and their checks (`make views` builds them too) |
+| `make eco-equiv`, `make eco-own-checks`, `make eco-signoff` | the ECO netlist proven equal to the patched RTL; the own checks and the whole sign-off of the ECO |
 | `make own-checks` | scan shift, control outputs after reset, clock skew, insertion delay and the macro clock offset |
 | `make floorplan-picture` | the README's picture of the final layout without wires |
 | `make model` | the Murphi model checks of the metadata protocol (outside CI) |
@@ -125,7 +151,8 @@ the GDS merge, ImageMagick for the README's picture, Verilator, Python 3, and `r
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file (`rtl/files.f`) |
+| `rtl/` | SystemVerilog, one module per file (`rtl/files.f`), as release 1.0 has it |
+| `eco/` | release 1.1 as patches of the RTL, testbench, reference model and design description |
 | `models/` | the project's own models of the three SRAM macros and of kit cells used in the RTL |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi models |
@@ -146,6 +173,14 @@ With a row in `signoff/pending`:
   16 lanes, which gives 10 there and 8 on the bench.
 
 Also open, without a row:
+
+- **Release 1.1 checks left out:** the DRC deck's drawn windows in E1 and eight more
+  draws (D9 to D16) covered 6 of the 7 windows that hold the ECO's cells, 20 of its 21
+  cells, with no judged marker; one window was never drawn (the routing checks cover
+  the whole die). `make sim`
+  and the four-state simulator runs list only release 1.0's bench runs; the four new
+  runs run in the sign-off command's bench, mutants, coverage and gate simulation
+  (record E1).
 
 - **One mutant survivor**, the core reset of the compactor's `sum_valid` (mutants
   96.7% of all, 100% of control, R1). It differs only in the first cycle of a reset,
@@ -176,11 +211,17 @@ relies on them.
 |---|---|---|---|---|
 | 1.0 | 4cdd1ec | fdbd1ce | S8 (`--record`), S9 (`--release`) | S8: SIGNOFF PASS. S9: SIGNOFF FAIL on `record` alone, against the record of the earlier tree (S6) |
 | 1.0.1 | d1678aa | 8f6ea4e | R1 (`--release`), S10, D1 to D8 | R1: SIGNOFF PASS under the release bars, own and view checks pass |
+| 1.1 | 1162168 | (named by the next commit) | E1 (`--record`), R2 (`--release`) | R2: SIGNOFF PASS under the release bars on both configurations, own and view checks pass on both |
 
 Release 1.0.1 changes no RTL, constraint or layout script. It derives the skew budget
 from the planned tree (own clock check), doubles the sign-off command's time-outs for
 the timing audit (record A1) and keeps the audit a core, and covers more of the die
 with the DRC deck (record D1). Its database is release 1.0's byte for byte: the ODB, DEF, SPEF and netlist are equal, and the GDS differs only in its time stamps (record R1).
+
+Release 1.1 adds `CONTROL.CACHE_OFF` as an ECO on release 1.0's routed database
+(`flow/eco.tcl`, `mk/eco.mk`, the patches in `eco/`), with its own sign-off
+configuration, `signoff/dsplane_eco.toml`, which freezes release 1.0's ports, pins,
+outline and placement (record E1).
 
 A release contains:
 
