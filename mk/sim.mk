@@ -1,19 +1,28 @@
 # Top-level testbench runs in Verilator
 #
-#   make sim                 every run at LANES (16 unless given)
-#   make sim TEST=directed   one run
-#   make sim-lanes8          the workload at 8 lanes
+#   make sim                 every run at LANES (16 unless given), release 1.0's and then release 1.1's
+#   make sim TEST=directed   one run, on each release whose bench has it
+#   make sim-lanes8          the workload at 8 lanes, and workload_cache_off on release 1.1
 
 VERILATOR ?= verilator
 TEST ?=
 SIM_RUNS := workload directed exceptions backpressure walks reset_core reset_reg reset_both
+SIM_NEW_RUNS := cache_off control_write cache_off_resets workload_cache_off
 SIM_SEED ?= 1
 CLK_PERIOD_NS := 0.714
 
+# Sources
+# SIM_SRC is the root of rtl/ and tb/, empty for release 1.0. Release 1.1's binary is built
+# by a make of its own with SIM_SRC set, because the patched copy's file lists only exist
+# once that copy is made. The copy's RTL list already names files in the copy, its bench
+# list does not.
+SIM_SRC :=
 SIM_DIR = $(BUILD)/sim/lanes$(LANES)
-SIM_RTL_FILES := $(shell cat rtl/files.f)
+SIM_ECO_SRC = $(ECO_SRC)/
+SIM_ECO_DIR = $(BUILD)/sim/eco_lanes$(LANES)
+SIM_RTL_FILES := $(shell cat $(SIM_SRC)rtl/files.f)
 SIM_MODEL_FILES := $(wildcard models/*.v) $(wildcard models/cells/*.v)
-SIM_BENCH_FILES := $(shell cat tb/files.f)
+SIM_BENCH_FILES := $(addprefix $(SIM_SRC),$(shell cat $(SIM_SRC)tb/files.f))
 SIM_CASES := tests/cases/tile_d24s8.hex tests/cases/tile_s8d24.hex
 
 # Flops and memories start from random values, so every run also starts from a random state.
@@ -22,21 +31,27 @@ SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
 
 # The bench never overrides a parameter, so another lane count is built from a copy of
 # the top with its default changed, and the copy must show exactly one such default.
+SIM_TOP_SOURCE := $(SIM_SRC)rtl/dsplane.sv
 ifeq ($(LANES),16)
-SIM_TOP_FILE := rtl/dsplane.sv
+SIM_TOP_FILE := $(SIM_TOP_SOURCE)
 else
 SIM_TOP_FILE := $(SIM_DIR)/dsplane.sv
 endif
-SIM_SOURCES = $(filter-out rtl/dsplane.sv,$(SIM_RTL_FILES)) $(SIM_TOP_FILE) $(SIM_MODEL_FILES) $(SIM_BENCH_FILES)
+SIM_SOURCES = $(filter-out $(SIM_TOP_SOURCE),$(SIM_RTL_FILES)) $(SIM_TOP_FILE) $(SIM_MODEL_FILES) $(SIM_BENCH_FILES)
 
-.PHONY: sim sim-build sim-lanes8
+# Runs of each release
+# A new run goes to release 1.1 alone. A name that neither bench has goes to release 1.0,
+# whose bench fails it.
+SIM_SELECTED = $(if $(TEST),$(filter-out $(SIM_NEW_RUNS),$(TEST)),$(SIM_RUNS))
+SIM_ECO_SELECTED = $(if $(TEST),$(filter $(SIM_RUNS) $(SIM_NEW_RUNS),$(TEST)),$(SIM_RUNS) $(SIM_NEW_RUNS))
 
-sim: sim-build
-	@failed=""; \
-	for run in $(if $(TEST),$(TEST),$(SIM_RUNS)); do \
-	  log=$(SIM_DIR)/$$run.log; \
+.PHONY: sim sim-build sim-eco-build sim-lanes8
+
+# $(1) folder of the binary, $(2) runs, $(3) label of a failed run; failed runs are added to $failed
+sim_loop = for run in $(2); do \
+	  log=$(1)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(SIM_DIR)/dsplane_tb +test=$$run +seed=$(SIM_SEED) +lanes=$(LANES) \
+	  $(1)/dsplane_tb +test=$$run +seed=$(SIM_SEED) +lanes=$(LANES) \
 	    +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2 +verilator+quiet \
 	    +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
@@ -44,27 +59,38 @@ sim: sim-build
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
 	     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
-	    printf '%-14s pass  %6d ms\n' $$run $$milliseconds; \
+	    printf '%-18s pass  %6d ms\n' $$run $$milliseconds; \
 	  else \
-	    printf '%-14s FAIL  %6d ms  (%s)\n' $$run $$milliseconds $$log; \
+	    printf '%-18s FAIL  %6d ms  (%s)\n' $$run $$milliseconds $$log; \
 	    grep -e 'ERROR' -e 'BENCH FAIL' -e '%Error' $$log | head -n 5; \
-	    failed="$$failed $$run"; \
+	    failed="$$failed $(3)$$run"; \
 	  fi; \
 	  grep '^FIGURE' $$log || true; \
-	done; \
+	done
+
+sim: $(if $(SIM_SELECTED),sim-build) $(if $(SIM_ECO_SELECTED),sim-eco-build)
+	@failed=""; \
+	$(if $(SIM_SELECTED),$(call sim_loop,$(SIM_DIR),$(SIM_SELECTED));) \
+	$(if $(SIM_ECO_SELECTED),echo "release 1.1 on the patched copy"; \
+	  $(call sim_loop,$(SIM_ECO_DIR),$(SIM_ECO_SELECTED),1.1/);) \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi
 
+# The empty recipe keeps the make of release 1.1 quiet when its binary is up to date.
 sim-build: $(SIM_DIR)/dsplane_tb
+	@:
+
+sim-eco-build: eco-src
+	@$(MAKE) --no-print-directory sim-build SIM_SRC=$(SIM_ECO_SRC) SIM_DIR=$(SIM_ECO_DIR)
 
 $(SIM_DIR)/dsplane_tb: $(SIM_SOURCES) $(SIM_CASES) mk/sim.mk
 	@mkdir -p $(SIM_DIR)
 	$(VERILATOR) $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj -o $(abspath $@) $(SIM_SOURCES) \
 	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }
 
-$(BUILD)/sim/lanes%/dsplane.sv: rtl/dsplane.sv
+$(SIM_DIR)/dsplane.sv: $(SIM_TOP_SOURCE)
 	@mkdir -p $(dir $@)
-	sed -E 's/(parameter +int +LANES *= *)16\b/\1$*/' $< > $@
-	test "$$(grep -c -E 'parameter +int +LANES *= *$*\b' $@)" = 1
+	sed -E 's/(parameter +int +LANES *= *)16\b/\1$(LANES)/' $< > $@
+	test "$$(grep -c -E 'parameter +int +LANES *= *$(LANES)\b' $@)" = 1
 
 sim-lanes8:
-	$(MAKE) sim LANES=8 TEST=workload
+	$(MAKE) sim LANES=8 TEST="workload workload_cache_off"

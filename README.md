@@ -130,7 +130,7 @@ scan shift, and its equivalence proof, after the same proof has failed on releas
 | `make floorplan-picture` | the README's picture of the final layout without wires |
 | `make model` | the Murphi model checks of the metadata protocol (outside CI) |
 | `make unit`, `make unit-leaf` | unit testbenches of the datapath and the leaf modules |
-| `make sim` | the top-level testbench runs in the simulator |
+| `make sim` | the top-level testbench runs in the simulator, release 1.0's on `rtl/` and `tb/` and all twelve of release 1.1 on the patched copy |
 
 Runs repeat exactly only at the same thread count of the flow. R1 ran as
 `make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an
