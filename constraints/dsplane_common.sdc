@@ -94,7 +94,7 @@ set reg_reset_sync [get_pins u_reg_reset.first_stage*/D]
 # The two clocks are asynchronous in both modes, so each crossing path is bounded
 # by one functional core period instead. That keeps a synchronizer's resolution
 # time, and a held word arrives before its qualifier.
-set crossing_bound 714
+set crossing_bound $func_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $into_core
 # The same bound from the core into the register side.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $into_reg

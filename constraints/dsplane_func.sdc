@@ -1,13 +1,21 @@
-# dsplane functional mode: core clock 1.40 GHz, register port 250 MHz
+# dsplane functional mode: core clock 1.40 GHz or 1.60 GHz, register port 250 MHz
 
-set core_period 714
+# The core period of a speed grade comes from CORE_PERIOD in ps: 625 for the
+# 1.60 GHz grade. Without it the period is release 1.0's 714 ps.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set func_period $::env(CORE_PERIOD)
+} else {
+  set func_period 714
+}
+set core_period $func_period
 set reg_period 4000
 set core_setup_margin 21
 set reg_setup_margin 120
 set scan_value 0
 
-# The L2 slice abuts the west edge and takes 40% of the core period.
-set west_delay 285
+# The L2 slice abuts the west edge and takes 40% of the core period, in whole
+# ps (285 at 714, 250 at 625).
+set west_delay [expr {int(0.4 * $core_period)}]
 # The partition's control hub is far from the register port.
 set reg_port_delay 2000
 

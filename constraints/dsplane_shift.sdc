@@ -1,5 +1,11 @@
 # dsplane scan shift mode: both clocks at 100 MHz from their own ports
 
+# The crossings keep the functional core period as their bound in this mode.
+if {[info exists ::env(CORE_PERIOD)]} {
+  set func_period $::env(CORE_PERIOD)
+} else {
+  set func_period 714
+}
 set core_period 10000
 set reg_period 10000
 set core_setup_margin 120

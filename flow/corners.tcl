@@ -17,7 +17,7 @@ set clock_wire_layer M5
 # more in hand, for the 4 to 6 ps that the partition's flat timing reads worse
 # than the block alone. A wider margin costs buffers on thousands of scan hops
 # between clock gate groups, which meet hold by 4 to 10 ps.
-set hold_margin 5
+set hold_margin [grade_setting HOLD_MARGIN 5]
 
 # Modes and scenes
 # Both modes are timed at the slow and the fast corner, so that repairs also

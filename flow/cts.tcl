@@ -19,8 +19,8 @@ set unit [$block getDbUnitsPerMicron]
 # the macro-output paths, which have about 370, and it gives hold at the
 # macro inputs, which ask for 50 ps, the same margin. The tree builder builds
 # the latency given to a clock pin as skew and then removes it again.
-set macro_clock_offset 40
-set macro_clock_windows {ss {-60 -20} ff {-40 -5}}
+set macro_clock_offset [grade_setting MACRO_CLOCK_OFFSET 40]
+set macro_clock_windows [grade_setting MACRO_CLOCK_WINDOWS {ss {-60 -20} ff {-40 -5}}]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -97,7 +97,7 @@ write_lines $report_dir/4_cts_macro_clocks.txt $macro_lines
 # Setup behind the tree
 set rebuffered [keep_port_buffers BUFx4_ASAP7_75t_R]
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 # Legal placement
 detailed_placement

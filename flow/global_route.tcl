@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 set before [slack_figures]
 global_route -start_incremental
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

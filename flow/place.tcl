@@ -12,7 +12,7 @@ repair_design
 # Setup
 # The clocks are still ideal here, so this repair only takes the large misses
 # out of the logic before the tree is built.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 
 # Legal placement
 detailed_placement

@@ -6,6 +6,15 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
+# A speed grade sets its own values through the environment (mk/fast.mk).
+# Without them every setting is release 1.0's.
+proc grade_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -53,7 +62,9 @@ set west_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 
 # placement
-set place_density 0.68
+set place_density [grade_setting PLACE_DENSITY 0.68]
+# Setup repair at every stage aims this far past the clock, in ps.
+set setup_margin [grade_setting SETUP_MARGIN 0]
 
 # scan
 set scan_chain_count 16

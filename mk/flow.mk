@@ -22,9 +22,11 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeram7_256x34 fakeram_256x128,$(FLOW_PLATFORM)/lef/$(macro).lef)
 
+# A speed grade passes its settings as GRADE_ENV (mk/fast.mk); release 1.0 has none.
+GRADE_ENV ?=
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) DESIGN_NETLIST=$(FLOW_NETLIST) \
 	DESIGN_SDC=$(FLOW_SDC) CELL_LIST=$(FLOW_CELL_LIST) MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
-	PIN_ORDER=$(FLOW_DIR)/pin_order.txt FLOW_HOOKS=$(FLOW_HOOKS)
+	PIN_ORDER=$(FLOW_DIR)/pin_order.txt FLOW_HOOKS=$(FLOW_HOOKS) $(GRADE_ENV)
 
 FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/dsplane_common.sdc) \
 	$(FLOW_CELL_LIST) $(FLOW_MACRO_LIBS) $(wildcard tools/pnr.mk tools/hooks/*.tcl)
@@ -32,7 +34,8 @@ FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/dsplane_comm
 $(if $(pnr_run),,$(error pnr_run is not defined: tools/pnr.mk was not read))
 
 STAMP = python3 scripts/stamp.py
-STAMP_SETTINGS = --text "threads=$(FLOW_THREADS)" --text "pnr=$(PNR_VERSION)"
+STAMP_SETTINGS = --text "threads=$(FLOW_THREADS)" --text "pnr=$(PNR_VERSION)" \
+	$(if $(GRADE_ENV),--text "grade=$(GRADE_ENV)")
 
 # $(1) stage, $(2) script; keeps the log and the wall time, and shows the end of
 # the log when the stage fails.

@@ -124,7 +124,7 @@ $(CLOCK_DIR)/clock_%.rpt: FORCE
 	@echo "clock report $*"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(OWN_FLOW_DIR) THREADS=$(OWN_THREADS) MACRO_LIBS="$(MACRO_LIBS)" DESIGN_SDC=$(FLOW_SDC) \
-		CLOCK_CORNER=$* CLOCK_REPORT=$@ $(call pnr_run,flow/clock_report.tcl,$(CLOCK_DIR)/clock_$*.log); \
+		CLOCK_CORNER=$* CLOCK_REPORT=$@ $(GRADE_ENV) $(call pnr_run,flow/clock_report.tcl,$(CLOCK_DIR)/clock_$*.log); \
 	status=$$?; $(call own_time,$(CLOCK_DIR)/clock_$*.log); \
 	if [ $$status -ne 0 ]; then tail -n 20 $(CLOCK_DIR)/clock_$*.log; exit 1; fi
 

@@ -17,7 +17,7 @@ VIEW_THREADS ?= $(FLOW_THREADS)
 # Keeps the log and the wall time, and shows the end of the log on a failure.
 view_run = echo "view session $(1)"; mkdir -p $(VIEW_LOGS); start=$$(date +%s); \
 	FLOW_DIR=$(VIEW_FLOW_DIR) THREADS=$(VIEW_THREADS) MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
-	VIEW_DIR=$(VIEW_DIR) $(call pnr_run,flow/$(2).tcl,$(VIEW_LOGS)/$(1).log); status=$$?; \
+	VIEW_DIR=$(VIEW_DIR) $(GRADE_ENV) $(call pnr_run,flow/$(2).tcl,$(VIEW_LOGS)/$(1).log); status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(VIEW_LOGS)/$(1).time; \
 	test $$status -eq 0 || { tail -n 30 $(VIEW_LOGS)/$(1).log; exit $$status; }
 
@@ -27,9 +27,16 @@ views: $(VIEW_DIR)/dsplane.gds $(VIEW_DIR)/dsplane.lef $(VIEW_DIR)/dsplane.v $(V
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/dsplane_$(corner).lib) $(VIEW_SDCS)
 
 # constraints
+# A speed grade's copies take its core period (VIEW_PERIOD, in ps) as their
+# default, so that the partition reads them without the grade's environment.
+VIEW_PERIOD ?=
+view_period = $(if $(VIEW_PERIOD),sed -i 's/^  set func_period 714$$/  set func_period $(VIEW_PERIOD)/' $(1); \
+	case $(notdir $(1)) in *_common.sdc) ;; *) grep -q '^  set func_period $(VIEW_PERIOD)$$' $(1);; esac)
+
 $(VIEW_SDCS): $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+	$(call view_period,$@)
 
 # The models are written from a copy without driving cells, which would
 # otherwise be counted into every arc.
@@ -37,6 +44,7 @@ $(VIEW_DIR)/model/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEW_DIR)/model
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n set_driving_cell $@
+	$(call view_period,$@)
 
 # layout and parasitics
 $(VIEW_DIR)/dsplane.gds: $(VIEW_FLOW_DIR)/6_final.gds
