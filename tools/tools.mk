@@ -40,6 +40,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_PARAMS ?= LANES=$(LANES)
 CELL_DIR ?= $(BUILD)/cells
+# A speed grade names its own list, with the flavours that its plan leaves out.
+SYNTH_DONT_USE ?= $(CELL_DIR)/dont_use.txt
+# and a file of its settings, so that a new setting synthesizes again
+SYNTH_SETTINGS ?=
 
 .PHONY: synth equiv-synth equiv-final
 
@@ -48,14 +52,15 @@ synth: $(SYNTH_NETLIST)
 # The netlist is written under another name and takes its own only once it
 # holds the approved list and the SLVT cap.
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_FILE_LIST) $(strip $(file < $(SYNTH_FILE_LIST))) \
-		constraints/dsplane_common.sdc $(SYNTH_SDC) $(CELL_DIR)/dont_use.txt $(CELL_DIR)/approved.txt
+		constraints/dsplane_common.sdc $(SYNTH_SDC) $(SYNTH_DONT_USE) $(CELL_DIR)/approved.txt \
+		$(SYNTH_SETTINGS)
 	test -n "$(FLOW_HOME)" && test -d "$(SIGNOFF_HOME)"
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/unchecked.v
 	mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(SYNTH_TOP), log in $(SYNTH_DIR)/synth.log"
 	@start=$$(date +%s); \
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) \
-	DONT_USE=$(CELL_DIR)/dont_use.txt SYNTH_CELL_LIBS="$(SS_CELL_LIBS)" \
+	DONT_USE=$(SYNTH_DONT_USE) $(GRADE_ENV) SYNTH_CELL_LIBS="$(SS_CELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_FILES=$(SYNTH_FILE_LIST) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$(SYNTH_DIR)/unchecked.v \
