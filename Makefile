@@ -24,4 +24,5 @@ help:
 -include mk/flow.mk
 -include mk/views.mk
 -include mk/eco.mk
+-include mk/fast.mk
 -include mk/ci.mk

@@ -1,0 +1,151 @@
+# Release 1.2: the 1.60 GHz speed grade
+#
+# The grade is release 1.1's function (the RTL with eco/rtl.patch applied),
+# synthesized and laid out afresh at 625 ps in a folder of its own, in release
+# 1.0's outline, pins and pin order. The flow's scripts are release 1.0's, and
+# the grade's plan below reaches them through the environment. The
+# specification derives each figure (Timing budget at 1.60 GHz).
+
+# Grade plan
+FAST_PERIOD_PS := 625
+
+# Threshold voltage: LVT is the base flavour of logic and flops, and SLVT goes
+# where synthesis and repair need it, under the 32% cap. Synthesis leaves RVT
+# out. The tie cells stay RVT, and repair, the tree and hold repair draw from
+# the whole approved list as in release 1.0.
+FAST_LEFT_OUT_FLAVOUR := R
+
+# The macros' clock pins arrive early by this much at SS, in the windows
+# given for each corner.
+FAST_MACRO_CLOCK_OFFSET_PS := 40
+FAST_MACRO_CLOCK_WINDOWS := ss {-60 -20} ff {-40 -5}
+FAST_MACRO_MEAN_WINDOWS := clk:ss=-55:-25 clk:ff=-35:-10
+
+# Repair margins, in ps
+FAST_SETUP_MARGIN_PS := 0
+FAST_HOLD_MARGIN_PS := 5
+
+# The derived skew budget of the grade's tree at SS and FF
+FAST_SKEW_BUDGETS := ss=52.5 ff=35
+
+# The grade's flow runs beside release 1.0's, which keeps its 8 threads.
+FAST_THREADS := 6
+
+FAST_DIR := $(BUILD)/fast
+FAST_FLOW_DIR := $(FAST_DIR)/flow
+FAST_SYNTH_DIR := $(FAST_DIR)/synth
+FAST_VIEW_DIR := $(FAST_DIR)/views
+FAST_OWN_DIR := $(FAST_DIR)/own_checks
+FAST_SIGNOFF_CONFIG := signoff/dsplane_fast.toml
+FAST_GRADE_ENV := CORE_PERIOD=$(FAST_PERIOD_PS) MACRO_CLOCK_OFFSET=$(FAST_MACRO_CLOCK_OFFSET_PS) \
+	MACRO_CLOCK_WINDOWS='$(FAST_MACRO_CLOCK_WINDOWS)' SETUP_MARGIN=$(FAST_SETUP_MARGIN_PS) \
+	HOLD_MARGIN=$(FAST_HOLD_MARGIN_PS)
+
+# The grade's make: the flow's, synthesis's, the views' and the own checks'
+# rules, on the grade's folders and the patched RTL
+FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) SYNTH_DIR=$(FAST_SYNTH_DIR) \
+	SYNTH_FILE_LIST=$(ECO_SRC)/rtl/files.f SYNTH_DONT_USE=$(FAST_DIR)/dont_use.txt \
+	SYNTH_SETTINGS=$(FAST_DIR)/grade.env GRADE_ENV="$(FAST_GRADE_ENV)" \
+	THREADS=$(FAST_THREADS) FLOW_THREADS=$(FAST_THREADS) VIEW_DIR=$(FAST_VIEW_DIR) \
+	VIEW_FLOW_DIR=$(FAST_FLOW_DIR) VIEW_PERIOD=$(FAST_PERIOD_PS)
+
+.PHONY: fast fast-prepare fast-synth fast-place fast-final fast-gds fast-gates fast-early \
+	fast-equiv fast-own-checks fast-views fast-check-views fast-function fast-signoff
+
+fast: fast-final fast-gds
+
+# Settings and inputs
+# Both files are rewritten only when their content changes, so that make
+# synthesizes again exactly when the plan does.
+$(FAST_DIR)/grade.env: FORCE
+	@mkdir -p $(FAST_DIR)
+	@echo "$(FAST_GRADE_ENV)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAST_DIR)/dont_use.txt: $(CELL_DIR)/dont_use.txt $(CELL_DIR)/approved.txt FORCE
+	@mkdir -p $(FAST_DIR)
+	@{ cat $(CELL_DIR)/dont_use.txt; \
+		grep -E '_ASAP7_75t_$(FAST_LEFT_OUT_FLAVOUR)$$' $(CELL_DIR)/approved.txt | \
+		grep -vE '^(TIEHI|TIELO|TAPCELL|FILLER|DECAP)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Release 1.1's design description with the grade's clock period
+$(FAST_DIR)/design.json: $(ECO_SRC)/design.json
+	@mkdir -p $(FAST_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		clock = next(clock for clock in design["clocks"] if clock["port"] == "clk"); \
+		clock["period_ns"] = clock["target_ns"] = $(FAST_PERIOD_PS) / 1000; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+fast-prepare: $(ECO_SRC)/design.json $(FAST_DIR)/grade.env $(FAST_DIR)/dont_use.txt $(FAST_DIR)/design.json
+
+# Stages
+fast-synth: fast-prepare
+	$(FAST_MAKE) synth
+
+fast-place: fast-prepare
+	$(FAST_MAKE) place
+
+fast-final: fast-prepare
+	$(FAST_MAKE) final
+
+fast-gds: fast-prepare
+	$(FAST_MAKE) gds
+
+# Gates: each stage's figures against signoff/pending under the grade's stage
+# names, the cell list at every stage, the SLVT cap, the floorplan and scan
+# targets, and release 1.0's pin order
+FAST_GATES := 3_place:fast_place 4_cts:fast_cts:hold 5_hold:fast_hold 6_1_global_route:fast_global_route \
+	6_2_route:fast_route 6_final:fast_final
+
+fast-gates: fast-final
+	$(FAST_MAKE) check-floorplan check-stages
+	cmp $(FLOW_DIR)/pin_order.txt $(FAST_FLOW_DIR)/pin_order.txt
+	python3 scripts/check_cells.py $(FAST_SYNTH_DIR)/$(SYNTH_TOP).v --approved $(CELL_DIR)/approved.txt
+	python3 scripts/check_cells.py $(FAST_FLOW_DIR)/3_place.def --approved $(CELL_DIR)/approved.txt \
+		--planned-size $(PLANNED_SIZE) --size-tolerance $(PLANNED_SIZE_TOLERANCE)
+	@for gate in $(FAST_GATES); do \
+		report=$$(echo $$gate | cut -d: -f1); stage=$$(echo $$gate | cut -d: -f2); \
+		skip=$$(echo $$gate | cut -d: -f3); \
+		python3 scripts/flow_gate.py $(FAST_FLOW_DIR)/reports/$$report.rpt --stage $$stage \
+			$${skip:+--skip $$skip} || exit 1; \
+	done
+
+# The early sign-off run on the placed block, and the function checks
+fast-early: fast-place
+	CORE_PERIOD=$(FAST_PERIOD_PS) signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_FLOW_DIR)/3_place.def \
+		--out $(BUILD)/signoff/ci-fast/early -j $(FAST_THREADS)
+
+FAST_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+fast-function: fast-prepare
+	signoff run $(FAST_SIGNOFF_CONFIG) --only $(FAST_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-fast/function \
+		-j $(FAST_THREADS)
+
+# Equivalence of the grade's final netlist with release 1.1's RTL, through
+# the grade's own synthesis stages
+fast-equiv: fast-views
+	$(FAST_MAKE) equiv-final EQ_FINAL_NETLIST=$(FAST_VIEW_DIR)/$(SYNTH_TOP).v EQ_FINAL_DIR=$(FAST_DIR)/eq-final
+
+# Own checks: scan shift through every chain, the reset check on the patched
+# RTL and the grade's netlist, and the clocks at the grade's budgets
+fast-own-checks: fast-final fast-synth
+	$(FAST_MAKE) own-checks OWN_FLOW_DIR=$(FAST_FLOW_DIR) OWN_DIR=$(FAST_OWN_DIR) \
+		RESET_NETLIST=$(FAST_SYNTH_DIR)/$(SYNTH_TOP).v CLOCK_SKEW_BUDGETS="$(FAST_SKEW_BUDGETS)" \
+		CLOCK_MACRO_WINDOWS="$(FAST_MACRO_MEAN_WINDOWS)"
+
+# Hand-off views and their checks
+fast-views: fast-final fast-gds
+	$(FAST_MAKE) views
+
+fast-check-views: fast-views
+	$(FAST_MAKE) check-views
+
+# The whole sign-off of the grade: the command on its configuration, the own
+# checks and the view checks, each run even when one before it fails
+fast-signoff: fast-final fast-gds fast-views fast-synth
+	@status=0; \
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane_fast -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory fast-own-checks || status=1; \
+	$(MAKE) --no-print-directory fast-check-views || status=1; \
+	exit $$status
