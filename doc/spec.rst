@@ -1038,6 +1038,212 @@ comes straight from a register. The crossings of the register port are bounded b
 core period (714 ps) with ``set_max_delay`` and their hold checks are cut, because the
 synchronizers take the metastability and the handshake holds the data stable.
 
+Timing budget at 1.60 GHz
+-------------------------
+
+Release 1.2 is a speed grade of the same block: release 1.1's function at 625 ps at SS,
+0.63 V, 100 C, in release 1.0's outline, pins and pin order. What the requirements
+state as a share of the core period moves with it. The west ports keep 40% of the
+period outside (250 ps), because the L2 slice runs on the same clock, and the crossings
+and asynchronous inputs are bounded by one core period (625 ps). The register port, the
+scan shift, the uncertainties, the derates, hold at every corner and the other limits
+are release 1.0's. The grade's settings stand together at the top of ``mk/fast.mk``,
+and the constraints take the period from ``CORE_PERIOD``, so the 1.40 GHz constraints
+are unchanged.
+
+Skew budget
+~~~~~~~~~~~
+
+The grade keeps release 1.0's tree plan: the root at the ``clk`` pin, the clock gates
+and ungated flops as sinks of an H-tree from the tree builder, SLVT buffers from BUFx4
+to BUFx24, and the same sinks. Its flops and gates may change threshold voltage, which
+moves their clock pin load only slightly, so the planned insertion delay is taken at
+305 ps (290 to 320) at SS and 205 ps (195 to 215) at FF, a little below release 1.0's
+315 ps, since the grade's repaired netlist puts more drive near the leaves. The budget is
+derived as before:
+
+.. code-block:: text
+
+                                              SS                      FF
+   planned insertion delay at the flops       305 ps (290 to 320)     205 ps (195 to 215)
+   shared trunk, pin to parting point         90 ps                   60 ps
+   unshared, latest sink                      320 - 90 = 230 ps       215 - 60 = 155 ps
+   unshared, earliest sink                    290 - 90 = 200 ps       195 - 60 = 135 ps
+   derate past the common point               0.05 x (230 + 200)      0.05 x (155 + 135)
+                                              = 21.5 ps               = 14.5 ps
+   planned arrival spread                     320 - 290 = 30 ps       215 - 195 = 20 ps
+   skew budget                                51.5 ps                 34.5 ps
+
+The own clock check holds the grade's routed tree to 51.5 ps at SS and 34.5 ps at FF.
+The port registers keep the plan's 30 ps to their mean clock, under the 31.25 ps (5% of
+the period) that sign-off holds them to.
+
+Path budgets
+~~~~~~~~~~~~
+
+The columns are those of the 1.40 GHz budget, with the same clock to output, setup and
+macro figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (ps)
+     - Register to register
+     - Macro output to register
+     - Register to macro input
+     - West input
+     - West output
+   * - Period
+     - 625
+     - 625
+     - 625
+     - 625
+     - 625
+   * - Setup uncertainty
+     - 21
+     - 21
+     - 21
+     - 21
+     - 21
+   * - Outside the block
+     - 0
+     - 0
+     - 0
+     - 250
+     - 250
+   * - Clock to output
+     - 96
+     - 240
+     - 96
+     - 0
+     - 96
+   * - Setup
+     - 36
+     - 36
+     - 55
+     - 36
+     - 0
+   * - Skew (derived budget at SS)
+     - 51.5
+     - 51.5
+     - 51.5
+     - 51.5
+     - 51.5
+   * - Macro clock offset, planned
+     - 0
+     - 40 gained
+     - 40 lost
+     - 0
+     - 0
+   * - Left for logic and wire
+     - 400
+     - 301
+     - 344
+     - 254
+     - 197
+   * - At 714 ps (release 1.0)
+     - 484
+     - 385
+     - 428
+     - 304
+     - 247
+   * - Worst setup slack at SS, release 1.0 at 714 ps (run B1)
+     - +41.9
+     - +413.0
+     - +50.7
+     - +39.7
+     - +84.7
+   * - The same paths at 625 ps, unchanged
+     - -47.1
+     - +324.0
+     - -38.3
+     - -14.3
+     - +30.7
+   * - Worst setup slack at SS, the grade at 625 ps (run F1)
+     - +16.7
+     - +332.6
+     - +30.0
+     - +31.7
+     - +79.4
+
+The register port keeps its 4 ns clock and 2 ns outside, so its budgets and its slack
+(+1,527.9 ps in and +1,381.8 ps out in run B1) do not move. The crossings lose 89 ps of
+their bound and keep +353.6 ps.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three groups of release 1.0 would miss at 625 ps as they stand. Each is taken from the
+worst path of its group in the sign-off timing of release 1.0 (run B1).
+
+Register to register, 47 ps short. The worst path runs from the write-back victim
+(``u_meta_ctrl.act_victim``) through the write-back address sum into the write-back
+queue (``u_wb_queue.out_data[159]``). Its logic is 533 ps in 18 stages, a carry chain of
+full adders and majority gates, and 15 of the stages are already SLVT. Threshold voltage
+alone therefore gives little here. The time has to come from the structure that
+synthesis picks for the sum at the tighter clock and from repair sizing the stages with
+the longest wires. The launch flop is LVT in both (73 ps from clock to output). The
+one-cycle hazard check, which the plan names as the deepest logic of one cycle, runs
+from the command's cache index (``cmd_index``) through the 16 compares and their OR into
+the merge slot state (``u_merge_ctrl.slot_free``). It has +66.3 ps at 714 ps, so it is
+23 ps short at 625 and needs the same means, but less of them.
+
+Register to macro input, 38 ps short. The worst path runs from a split fill pointer to
+a staging bank's read address. The macros are clocked 40 ps early, which costs these
+paths 40 ps and gives the macro outputs 40 ps that they do not need (+413 ps at 714).
+A smaller offset would give the input paths most of their shortfall. The offset also
+gives hold at the macro inputs, which ask for 55 ps with their derate, and the tree
+builds it as about two thirds of itself at FF (47.1 ps at SS and 27.0 ps at FF in
+release 1.0). Every picosecond taken off the offset at FF is a picosecond of hold that
+buffers must make up at each macro input that is short, and release 1.0 already needed
+95 such buffers with the full offset. The address logic in front of the macros is
+short (four to six stages) and mostly RVT in release 1.0, so LVT and SLVT there give
+the time at no cost in hold. The grade therefore keeps the 40 ps offset and its
+windows. The offset is the first setting to move if these paths stay short after
+placement.
+
+West input, 14 ps short. The worst path is not a register at the pin but the
+``pl_out_ready`` input into the line FIFO's output mask, since the ready takes part in
+the pop decision. It has nine stages and 294 ps, and seven of the stages are SLVT
+already. The line FIFO sits in the west band, so the time must come from sizing the
+input buffer and the first stages, which drive the fanout of the ready. The west
+outputs come straight from registers and keep +30.7 ps.
+
+The grade's first layout (run T1, signed off as run F1) found the time where the
+analysis above expected it. The write-back sum was synthesized as a shorter carry
+structure, 441 ps in 18 stages, 16 of them SLVT, against 533 ps, and the path has +23.3 ps at
+625. The hazard check has +30.6 ps. The ready input got a BUFx6f in place of a BUFx3
+and a shorter tree behind it, 242 ps against 294, and has +27.1 ps. The macro
+inputs have +30.0 ps with the 40 ps offset kept. The worst path of the grade is the
+metadata controller's count of valid entries (``u_meta_ctrl.valid_count``), +16.7 ps
+at sign-off.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 is 88% RVT as synthesized and 7.3% SLVT as routed. For the grade,
+synthesis leaves RVT out and maps logic and flops to LVT, with SLVT priced by its
+leakage, so that every path starts fast. Repair then trades threshold voltage against
+slack on each cell, which returns cells with slack to RVT and takes SLVT where a path
+needs it. SLVT stays capped at 32% of instances; release 1.0 used a quarter of the cap,
+and hold buffers, which are RVT or LVT, add to the count without adding SLVT.
+
+Hold
+~~~~
+
+LVT and SLVT flops are faster from clock to output, so more hops need hold buffers at
+FF. Hold repair keeps release 1.0's 5 ps margin. The port inputs, whose minimum input
+delay is 0, and the scan hops between clock gates carry most of the buffers, as in
+release 1.0.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros' powers rise with the clock to 2.29, 1.72 and 3.43 mW (41.7 mW in all), and
+the cells' switching power by the same 1.60 / 1.40. Release 1.0 dropped 2.30% of VDD,
+so the grade is planned at about 2.6%, under the 3% limit with the same grid, plus what
+the LVT and SLVT leakage adds at TT.
+
 Cell list
 ---------
 

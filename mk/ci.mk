@@ -3,6 +3,7 @@
 # sign-off run on the placed block, equivalence of the synthesized and the
 # final netlist with the RTL, and the release 1.1 ECO on the routed database
 # that the flow built, with its function checks, gates and equivalence proof.
+# The 1.60 GHz grade runs beside all of that (mk/fast.mk).
 
 SIGNOFF_CONFIG := signoff/dsplane.toml
 CI_OUT := $(BUILD)/signoff/ci
@@ -15,9 +16,31 @@ PLANNED_SIZE_TOLERANCE := 10
 # report:stage[:bar not yet held]; the tree's report comes before hold repair
 FLOW_GATES := 3_place:place 4_cts:cts:hold 5_hold:hold 6_1_global_route:global_route 6_2_route:route 6_final:final
 
-.PHONY: test test-scripts test-function test-flow test-gates test-early test-equiv test-own
+.PHONY: test test-prepare test-release test-fast test-scripts test-function test-flow test-gates \
+	test-early test-equiv test-own
 
-test: test-scripts test-function test-gates test-early test-equiv test-own test-eco
+# Two makes side by side, release 1.0 with the 1.1 ECO on 8 threads and the
+# grade on its own 6, once the inputs that both read are in place. The
+# grade's log is shown when both have ended.
+CI_FAST_LOG := $(BUILD)/ci/test-fast.log
+
+test:
+	$(MAKE) --no-print-directory test-prepare
+	@mkdir -p $(dir $(CI_FAST_LOG))
+	@$(MAKE) --no-print-directory test-fast > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory test-release; release=$$?; \
+	wait $$fast; fast_status=$$?; \
+	echo "== the 1.60 GHz grade, exit $$fast_status (log $(CI_FAST_LOG))"; cat $(CI_FAST_LOG); \
+	test $$release -eq 0 && test $$fast_status -eq 0
+	$(MAKE) --no-print-directory fast-pin-order
+
+test-prepare: $(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt eco-src
+
+test-release: test-scripts test-function test-gates test-early test-equiv test-own test-eco
+
+# The grade's flow through detailed routing with its gates, its early sign-off
+# run and its final netlist proven equal to release 1.1's RTL
+test-fast: fast-gates fast-early fast-equiv
 
 test-scripts: test-checks test-floorplan-check test-own-checks test-view-checks
 	python3 tests/test_ref.py
@@ -70,8 +93,9 @@ test-eco: test-flow
 
 # The whole block from the RTL to GDS and its views, then every sign-off check,
 # the own checks and the view checks, each of which runs even when one before it
-# fails, and then the same for the release 1.1 ECO (mk/eco.mk). SIGNOFF_FLAGS
-# passes --record or --release to both sign-off runs.
+# fails, and then the same for the release 1.1 ECO (mk/eco.mk) and the 1.60 GHz
+# grade (mk/fast.mk). SIGNOFF_FLAGS passes --record or --release to all three
+# sign-off runs.
 SIGNOFF_FLAGS ?=
 # The sign-off run gets THREADS cores, but never all of the machine's: its timing
 # audit is one long single-threaded session, and is kept a core of its own.
@@ -85,4 +109,5 @@ signoff: final gds views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status

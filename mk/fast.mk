@@ -26,7 +26,7 @@ FAST_SETUP_MARGIN_PS := 0
 FAST_HOLD_MARGIN_PS := 5
 
 # The derived skew budget of the grade's tree at SS and FF
-FAST_SKEW_BUDGETS := ss=52.5 ff=35
+FAST_SKEW_BUDGETS := ss=51.5 ff=34.5
 
 # The grade's flow runs beside release 1.0's, which keeps its 8 threads.
 FAST_THREADS := 6
@@ -50,7 +50,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) SYNTH_DIR=$(F
 	VIEW_FLOW_DIR=$(FAST_FLOW_DIR) VIEW_PERIOD=$(FAST_PERIOD_PS)
 
 .PHONY: fast fast-prepare fast-synth fast-place fast-final fast-gds fast-gates fast-early \
-	fast-equiv fast-own-checks fast-views fast-check-views fast-function fast-signoff
+	fast-pin-order fast-equiv fast-own-checks fast-views fast-check-views fast-function fast-signoff
 
 fast: fast-final fast-gds
 
@@ -93,14 +93,13 @@ fast-gds: fast-prepare
 	$(FAST_MAKE) gds
 
 # Gates: each stage's figures against signoff/pending under the grade's stage
-# names, the cell list at every stage, the SLVT cap, the floorplan and scan
-# targets, and release 1.0's pin order
+# names, the cell list at every stage, the SLVT cap, and the floorplan and
+# scan targets
 FAST_GATES := 3_place:fast_place 4_cts:fast_cts:hold 5_hold:fast_hold 6_1_global_route:fast_global_route \
 	6_2_route:fast_route 6_final:fast_final
 
 fast-gates: fast-final
 	$(FAST_MAKE) check-floorplan check-stages
-	cmp $(FLOW_DIR)/pin_order.txt $(FAST_FLOW_DIR)/pin_order.txt
 	python3 scripts/check_cells.py $(FAST_SYNTH_DIR)/$(SYNTH_TOP).v --approved $(CELL_DIR)/approved.txt
 	python3 scripts/check_cells.py $(FAST_FLOW_DIR)/3_place.def --approved $(CELL_DIR)/approved.txt \
 		--planned-size $(PLANNED_SIZE) --size-tolerance $(PLANNED_SIZE_TOLERANCE)
@@ -110,6 +109,11 @@ fast-gates: fast-final
 		python3 scripts/flow_gate.py $(FAST_FLOW_DIR)/reports/$$report.rpt --stage $$stage \
 			$${skip:+--skip $$skip} || exit 1; \
 	done
+
+# The grade takes release 1.0's pin order. Both files are the flow's own
+# output, so this runs once both flows have made them.
+fast-pin-order:
+	cmp $(FLOW_DIR)/pin_order.txt $(FAST_FLOW_DIR)/pin_order.txt
 
 # The early sign-off run on the placed block, and the function checks
 fast-early: fast-place
@@ -124,7 +128,7 @@ fast-function: fast-prepare
 
 # Equivalence of the grade's final netlist with release 1.1's RTL, through
 # the grade's own synthesis stages
-fast-equiv: fast-views
+fast-equiv: fast-final
 	$(FAST_MAKE) equiv-final EQ_FINAL_NETLIST=$(FAST_VIEW_DIR)/$(SYNTH_TOP).v EQ_FINAL_DIR=$(FAST_DIR)/eq-final
 
 # Own checks: scan shift through every chain, the reset check on the patched

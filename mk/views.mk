@@ -31,7 +31,7 @@ views: $(VIEW_DIR)/dsplane.gds $(VIEW_DIR)/dsplane.lef $(VIEW_DIR)/dsplane.v $(V
 # default, so that the partition reads them without the grade's environment.
 VIEW_PERIOD ?=
 view_period = $(if $(VIEW_PERIOD),sed -i 's/^  set func_period 714$$/  set func_period $(VIEW_PERIOD)/' $(1); \
-	case $(notdir $(1)) in *_common.sdc) ;; *) grep -q '^  set func_period $(VIEW_PERIOD)$$' $(1);; esac)
+	! grep -n '^  set func_period 714$$' $(1))
 
 $(VIEW_SDCS): $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(VIEW_DIR)
