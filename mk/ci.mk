@@ -103,11 +103,30 @@ CORES := $(shell nproc)
 SIGNOFF_JOBS ?= $(shell t=$(THREADS); c=$(CORES); if [ $$t -ge $$c ]; then t=$$((c - 1)); fi; \
 	if [ $$t -lt 1 ]; then t=1; fi; echo $$t)
 .PHONY: signoff
-signoff: final gds views
+signoff: final gds views eco-final eco-gds
 	@status=0; \
+	$(MAKE) --no-print-directory check-release-digests || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
+
+# Release databases
+# Each release's build must come out byte for byte as it was released.
+# runs/release_digests.sha256 is written by 'make release-digests' from a
+# build of the release commits, and 'make check-release-digests' compares a
+# new build with it.
+RELEASE_DIGESTS := runs/release_digests.sha256
+RELEASE_FILES := $(SYNTH_NETLIST) $(foreach suffix,odb def gds spef,$(FLOW_DIR)/6_final.$(suffix)) \
+	$(foreach suffix,odb def gds spef,$(ECO_FLOW_DIR)/6_final.$(suffix))
+
+.PHONY: release-digests check-release-digests
+release-digests:
+	@{ echo "# sha256 of the release databases, written by make release-digests"; \
+		sha256sum $(RELEASE_FILES); } > $(RELEASE_DIGESTS)
+	@cat $(RELEASE_DIGESTS)
+
+check-release-digests:
+	grep -v '^#' $(RELEASE_DIGESTS) | sha256sum --check
