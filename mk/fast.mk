@@ -98,7 +98,7 @@ fast-gds: fast-prepare
 FAST_GATES := 3_place:fast_place 4_cts:fast_cts:hold 5_hold:fast_hold 6_1_global_route:fast_global_route \
 	6_2_route:fast_route 6_final:fast_final
 
-fast-gates: fast-final
+fast-gates: fast-place fast-final
 	$(FAST_MAKE) check-floorplan check-stages
 	python3 scripts/check_cells.py $(FAST_SYNTH_DIR)/$(SYNTH_TOP).v --approved $(CELL_DIR)/approved.txt
 	python3 scripts/check_cells.py $(FAST_FLOW_DIR)/3_place.def --approved $(CELL_DIR)/approved.txt \
@@ -111,9 +111,12 @@ fast-gates: fast-final
 	done
 
 # The grade takes release 1.0's pin order. Both files are the flow's own
-# output, so this runs once both flows have made them.
+# output, so this runs once both flows have made them. Their first line names
+# the netlist that each was written from.
 fast-pin-order:
-	cmp $(FLOW_DIR)/pin_order.txt $(FAST_FLOW_DIR)/pin_order.txt
+	grep -v '^#' $(FLOW_DIR)/pin_order.txt > $(FAST_DIR)/pin_order_1_0.txt
+	test -s $(FAST_DIR)/pin_order_1_0.txt
+	grep -v '^#' $(FAST_FLOW_DIR)/pin_order.txt | cmp - $(FAST_DIR)/pin_order_1_0.txt
 
 # The early sign-off run on the placed block, and the function checks
 fast-early: fast-place
