@@ -465,3 +465,95 @@ route and the text.
      - Both corrected.
      - ``+test=cache_off_resets``: ``CONTROL`` reads 0 after a core reset and 1 after a
        register domain reset.
+
+1.60 GHz grade review
+---------------------
+
+Release 1.2 builds the block again at 625 ps. The restated budget (specification,
+"Timing budget at 1.60 GHz") was reviewed by a reviewer new to the design, given the
+requirements, the grade's limits, the specification and the grade's settings, and no
+run results. The review was made after the grade's first layout (run T1), which had
+already met 625 ps in the flow, so its findings were checked against that layout as
+well. Every number of the skew budget and the path budgets came out as stated, and the
+west ports, the macro outputs, the crossings, the register port and the SLVT share
+showed no fault. The review found seven minor faults, all in the reasoning and the
+figures of the plan, and none that makes a limit fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - The plan said LVT and SLVT on the macro address logic cost nothing in hold. With
+       an LVT launch flop (34.5 ps from clock to output at FF) and the offset at 0.57 of
+       itself at FF, a macro input at the skew bound needs 42 ps of minimum delay (47 with
+       SLVT), against 30 in release 1.0. A two-stage branch that met hold by 11 ps in RVT
+       misses by 7 to 12 ps, and a hold buffer on a pin shared with the long address path
+       costs that path 34 to 44 ps at SS.
+     - minor
+     - The hold need is restated for LVT and SLVT launch flops, and the offset of 40 ps is
+       kept because taking any of it off costs hold at every short macro input.
+     - Sign-off hold at FF with the macros' 55 ps (run F2); the macro inputs' setup after
+       hold repair (+30.0 ps, F2); the hold buffers at macro inputs by class (T1).
+   * - 43
+     - The hold reasoning left out the capture pin's hold time and the repair margin.
+       A direct hop tolerates 21.2 ps of skew with RVT flops, 13.1 with LVT and 6.7 with
+       SLVT, so buffers reach hops under one clock gate too. West outputs from LVT
+       registers need 1.5 to 7.7 ps of delay. The text said the scan hops between clock
+       gates carry most buffers, against release 1.0's own counts, and that the budget
+       assumes RVT flops while the grade synthesizes LVT ones.
+     - minor
+     - The hold inequality is given with both terms and per flavour. Where the buffers go
+       is stated from the repair's classes, and the RVT flop figure is kept as the
+       slowest launch for setup.
+     - Hold at every corner and mode (F2); the hold buffers by class (T1); the scan
+       shift check through every chain (T1).
+   * - 44
+     - The macros have typical-only views with a 10% derate. The kit's own cells slow 35
+       to 48% from typical to SS and a flop's setup up to 72%. Scaled alike, the macros'
+       setup at SS would be 74 to 86 ps, and the grade's +30.0 ps at the macro inputs
+       would be +0.5 to +12 ps.
+     - minor
+     - No limit fails. The margin is stated as resting on the estimate, and the
+       integration notes list it. The design is not changed for it.
+     - Not covered by a run: the kit has no SS view of the macros.
+   * - 45
+     - The path table left out the row at the worst mean offset that the window allows.
+       There the macro inputs have 330 ps, not 344, and release 1.0's worst macro input
+       would be 46 ps short, not 38.
+     - minor
+     - The row is added, with 286 ps for the macro outputs.
+     - The own clock check's macro window on the grade (mean offset -44.9 ps at SS and
+       -27.5 ps at FF, T1).
+   * - 46
+     - The plan did not say what the hazard check feeds. If the table read waited for
+       its result, the check would be budgeted as a macro input (344 ps), which all-LVT
+       logic misses by about 64 ps.
+     - minor
+     - Stated: the tables are read at the candidate's index without waiting for the
+       check, and the check feeds only registers.
+     - Sign-off timing of the check into ``u_merge_ctrl.slot_free`` (+35.5 ps, F2); the
+       bench's metadata runs, which count a read only when the check passes.
+   * - 47
+     - The IR estimate added the macros to 41.7 mW (41.79), counted the leakage of LVT
+       and SLVT cells but not their larger switching energy (4 to 59% per edge), and gave
+       only the VDD rail. The drop could reach 2.76 to 2.94%, not about 2.6%.
+     - minor
+     - Corrected, with both rails of release 1.0 and the range.
+     - Sign-off IR drop of the grade on both rails with the workload's activity (F2).
+   * - 48
+     - Figures did not agree. The table gave +31.7 ps for the worst west input while the
+       text gave +27.1 ps for ``pl_out_ready``, the write-back path kept 15 ps less than
+       its shorter logic gave, the hazard check was called the deepest logic of one cycle
+       though the write-back sum is deeper, and the grade's worst path was in neither
+       analysis.
+     - minor
+     - Every figure is now sign-off's, in one table, with the worst west input named,
+       the write-back path's setup and reconvergence change given, the write-back sum
+       named as the deepest logic, and the count of valid entries added.
+     - Sign-off timing of the grade (F2), by path group with ``scripts/path_groups.py``.

@@ -1059,7 +1059,8 @@ and ungated flops as sinks of an H-tree from the tree builder, SLVT buffers from
 to BUFx24, and the same sinks. Its flops and gates may change threshold voltage, which
 moves their clock pin load only slightly, so the planned insertion delay is taken at
 305 ps (290 to 320) at SS and 205 ps (195 to 215) at FF, a little below release 1.0's
-315 ps, since the grade's repaired netlist puts more drive near the leaves. The budget is
+315 ps, since repair puts more of the grade's clock gates in SLVT, which pass the edge
+faster than LVT gates. The budget is
 derived as before:
 
 .. code-block:: text
@@ -1147,6 +1148,12 @@ macro figures.
      - 428
      - 304
      - 247
+   * - At the worst mean offset that the window allows (25 gained, 55 lost)
+     - 400
+     - 286
+     - 330
+     - 254
+     - 197
    * - Worst setup slack at SS, release 1.0 at 714 ps (run B1)
      - +41.9
      - +413.0
@@ -1173,34 +1180,43 @@ their bound and keep +353.6 ps.
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three groups of release 1.0 would miss at 625 ps as they stand. Each is taken from the
-worst path of its group in the sign-off timing of release 1.0 (run B1).
+Four groups of release 1.0 would miss at 625 ps as they stand. Each is taken from the
+sign-off timing of release 1.0 (run B1), and the figures of the grade are sign-off's
+on its first layout (run F1) unless they name another run.
 
-Register to register, 47 ps short. The worst path runs from the write-back victim
-(``u_meta_ctrl.act_victim``) through the write-back address sum into the write-back
-queue (``u_wb_queue.out_data[159]``). Its logic is 533 ps in 18 stages, a carry chain of
-full adders and majority gates, and 15 of the stages are already SLVT. Threshold voltage
-alone therefore gives little here. The time has to come from the structure that
-synthesis picks for the sum at the tighter clock and from repair sizing the stages with
-the longest wires. The launch flop is LVT in both (73 ps from clock to output). The
-one-cycle hazard check, which the plan names as the deepest logic of one cycle, runs
-from the command's cache index (``cmd_index``) through the 16 compares and their OR into
-the merge slot state (``u_merge_ctrl.slot_free``). It has +66.3 ps at 714 ps, so it is
-23 ps short at 625 and needs the same means, but less of them.
+Register to register, 47 ps short. The deepest logic of one cycle is the write-back
+address sum, from the write-back victim (``u_meta_ctrl.act_victim``) into the
+write-back queue (``u_wb_queue.out_data[159]``). Its logic is 533 ps in 18 stages, a
+carry chain of full adders and majority gates, and 15 of the stages are already SLVT.
+Threshold voltage alone therefore gives little here. The time has to come from the
+structure that synthesis picks for the sum at the tighter clock and from repair sizing
+the stages with the longest wires. The launch flop is LVT in both (73 ps from clock to
+output). The one-cycle hazard check runs from the cache indexes (``cmd_index`` and each
+entry's copy) through the 16 compares and their OR into the merge slot state
+(``u_merge_ctrl.slot_free``). It has +66.3 ps at 714 ps, so it is 23 ps short at 625 and
+needs the same means, but less of them. The check feeds registers only. The tables are
+read at the candidate's index whenever their port is free, without waiting for the
+check, and the read counts only if the check passes (Metadata controller), so no table
+pin waits for it. The count of valid cache entries (``u_meta_ctrl.valid_count``) has
++45.3 ps at 714 ps and is 44 ps short.
 
-Register to macro input, 38 ps short. The worst path runs from a split fill pointer to
-a staging bank's read address. The macros are clocked 40 ps early, which costs these
-paths 40 ps and gives the macro outputs 40 ps that they do not need (+413 ps at 714).
-A smaller offset would give the input paths most of their shortfall. The offset also
-gives hold at the macro inputs, which ask for 55 ps with their derate, and the tree
-builds it as about two thirds of itself at FF (47.1 ps at SS and 27.0 ps at FF in
-release 1.0). Every picosecond taken off the offset at FF is a picosecond of hold that
-buffers must make up at each macro input that is short, and release 1.0 already needed
-95 such buffers with the full offset. The address logic in front of the macros is
-short (four to six stages) and mostly RVT in release 1.0, so LVT and SLVT there give
-the time at no cost in hold. The grade therefore keeps the 40 ps offset and its
-windows. The offset is the first setting to move if these paths stay short after
-placement.
+Register to macro input, 38 ps short, and 46 ps at the near end of the offset window.
+The worst path runs from a split fill pointer to a staging bank's read address. The
+macros are clocked 40 ps early, which costs these paths 40 ps and gives the macro
+outputs 40 ps that they do not need (+413 ps at 714). A smaller offset would give the
+input paths most of their shortfall, but it would take the same time from hold at the
+macro inputs. They ask for 55 ps with their derate, and the tree builds the offset as
+0.57 of itself at FF (47.1 ps at SS and 27.0 ps at FF in release 1.0), so the planned
+40 ps gives about 23 ps of it there. With an LVT launch flop (34.5 ps from clock to
+output at FF, 32.8 ps with the early derate) a macro input at the edge of the FF skew
+budget needs 34.5 - 23 + 55 + 8 - 32.8 = 42 ps of minimum delay, and 47 ps with an SLVT
+launch, where release 1.0's RVT flops needed about 30. LVT and SLVT on the address logic
+in front of the macros therefore cost hold as well. A two-stage branch that met hold by
+11 ps in RVT falls 7 to 12 ps short in LVT or SLVT and takes a hold buffer, and a
+buffer on a pin that the long address path shares costs that path 34 to 44 ps at SS in
+LVT or RVT. The grade keeps the 40 ps offset and its windows, because every
+picosecond taken off it is one that hold repair must add at each short macro input.
+The offset is the first setting to move if these paths stay short after the tree.
 
 West input, 14 ps short. The worst path is not a register at the pin but the
 ``pl_out_ready`` input into the line FIFO's output mask, since the ready takes part in
@@ -1209,14 +1225,56 @@ already. The line FIFO sits in the west band, so the time must come from sizing 
 input buffer and the first stages, which drive the fanout of the ready. The west
 outputs come straight from registers and keep +30.7 ps.
 
-The grade's first layout (run T1, signed off as run F1) found the time where the
-analysis above expected it. The write-back sum was synthesized as a shorter carry
-structure, 441 ps in 18 stages, 16 of them SLVT, against 533 ps, and the path has +23.3 ps at
-625. The hazard check has +30.6 ps. The ready input got a BUFx6f in place of a BUFx3
-and a shorter tree behind it, 242 ps against 294, and has +27.1 ps. The macro
-inputs have +30.0 ps with the 40 ps offset kept. The worst path of the grade is the
-metadata controller's count of valid entries (``u_meta_ctrl.valid_count``), +16.7 ps
-at sign-off.
+The grade's first layout found the time where the analysis above expected it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (slack in ps at SS, sign-off)
+     - Release 1.0 at 714 (B1)
+     - Unchanged at 625
+     - The grade at 625 (F1)
+     - Logic, 1.0 and the grade
+   * - Write-back address sum
+     - +41.9
+     - -47.1
+     - +30.0
+     - 533 and 441 ps, 18 stages each
+   * - Hazard check into the merge slot state
+     - +66.3
+     - -22.7
+     - +35.5
+     -
+   * - Count of valid entries
+     - +45.3
+     - -43.7
+     - +16.7 (the grade's worst path)
+     -
+   * - ``pl_out_ready`` into the line FIFO's mask
+     - +39.7
+     - -14.3
+     - +36.4
+     - 294 and 242 ps
+   * - Register to macro input, worst
+     - +50.7
+     - -38.3
+     - +30.0
+     -
+
+The write-back sum was synthesized as a shorter carry structure, 16 of its 18 stages in
+SLVT. The ready input got a BUFx6f in place of a BUFx3 and a shorter tree behind it.
+The slack of a path does not move by its logic alone. On the write-back path the
+capture flop's setup grew by 13 ps with a slower data edge and the reconvergence
+credit fell by 5 ps, so the path kept 15 ps less than its shorter logic gave. The
+worst west input of the grade is ``pk_out_ready`` into a clock gate enable of the beat
+FIFO, +31.7 ps. The macro inputs keep +30.0 ps with the 40 ps offset.
+
+The macro figures rest on typical-only views with a 10% derate, as the limits set
+them. The kit's own cells slow by 35 to 48% from typical to SS, and a flop's setup by
+up to 72%. If the macros slowed alike, their setup at SS would be 74 to 86 ps instead
+of 55, and the grade's +30.0 ps at the macro inputs would be +0.5 to +12 ps. No limit
+fails by that, but it is the thinnest margin that rests on an estimate, and the
+integration notes list it.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -1225,24 +1283,42 @@ Release 1.0 is 88% RVT as synthesized and 7.3% SLVT as routed. For the grade,
 synthesis leaves RVT out and maps logic and flops to LVT, with SLVT priced by its
 leakage, so that every path starts fast. Repair then trades threshold voltage against
 slack on each cell, which returns cells with slack to RVT and takes SLVT where a path
-needs it. SLVT stays capped at 32% of instances; release 1.0 used a quarter of the cap,
-and hold buffers, which are RVT or LVT, add to the count without adding SLVT.
+needs it. SLVT stays capped at 32% of instances; release 1.0 used a quarter of the cap.
+Hold buffers are drawn from the whole approved list and come out RVT and LVT, so they
+add instances without adding SLVT. The budget keeps the RVT flop's clock to output
+(96 ps with its derate) for setup, the slowest that a launch flop can be.
 
 Hold
 ~~~~
 
-LVT and SLVT flops are faster from clock to output, so more hops need hold buffers at
-FF. Hold repair keeps release 1.0's 5 ps margin. The port inputs, whose minimum input
-delay is 0, and the scan hops between clock gates carry most of the buffers, as in
-release 1.0.
+A direct hop between two flops, such as a scan hop from one flop's output to the next
+one's scan input, meets hold at FF while its skew is below the launch flop's early
+clock to output less the 8 ps uncertainty, the capture pin's hold time and the 5 ps
+repair margin:
+
+.. code-block:: text
+
+   RVT launch   0.95 x 43.4 - 8 - 7.0 - 5 = 21.2 ps
+   LVT launch   0.95 x 34.5 - 8 - 6.7 - 5 = 13.1 ps
+   SLVT launch  0.95 x 29.0 - 8 - 7.9 - 5 =  6.7 ps
+
+LVT and SLVT flops therefore need hold buffers on hops with far less skew than RVT
+flops, down to hops between leaf clusters under one clock gate. A west output from an
+LVT register needs 1.5 to 7.7 ps of added delay at the early end of the budget, where
+an RVT register met hold by 8 ps. Hold repair keeps release 1.0's 5 ps margin. Most
+buffers go to the port inputs, whose minimum input delay is 0, and to other register
+inputs behind short paths, as in release 1.0 (record C1).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The macros' powers rise with the clock to 2.29, 1.72 and 3.43 mW (41.7 mW in all), and
-the cells' switching power by the same 1.60 / 1.40. Release 1.0 dropped 2.30% of VDD,
-so the grade is planned at about 2.6%, under the 3% limit with the same grid, plus what
-the LVT and SLVT leakage adds at TT.
+The macros' powers rise with the clock to 2.29, 1.72 and 3.43 mW (41.8 mW in all), and
+the cells' switching power by the same 1.60 / 1.40. Release 1.0 dropped 2.30% of VDD
+and 1.37% of VSS, so the grade is planned at about 2.63% of VDD. LVT and SLVT cells
+switch 4 to 59% more internal energy per edge than RVT (INVx1 0.046, 0.051 and 0.073 fJ),
+and a netlist with more of them adds 5 to 12% to the cells' power, so the plan allows
+2.76 to 2.94% of VDD, under the 3% limit with the same grid. Leakage at TT is under
+0.5 mW even with a quarter of the cells in SLVT, and adds under 0.03 points.
 
 Cell list
 ---------

@@ -49,7 +49,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) SYNTH_DIR=$(F
 	THREADS=$(FAST_THREADS) FLOW_THREADS=$(FAST_THREADS) VIEW_DIR=$(FAST_VIEW_DIR) \
 	VIEW_FLOW_DIR=$(FAST_FLOW_DIR) VIEW_PERIOD=$(FAST_PERIOD_PS)
 
-.PHONY: fast fast-prepare fast-synth fast-place fast-final fast-gds fast-gates fast-early \
+.PHONY: fast fast-prepare fast-synth fast-place fast-final fast-gds fast-picture fast-gates fast-early \
 	fast-pin-order fast-equiv fast-own-checks fast-views fast-check-views fast-function fast-signoff
 
 fast: fast-final fast-gds
@@ -91,6 +91,12 @@ fast-final: fast-prepare
 
 fast-gds: fast-prepare
 	$(FAST_MAKE) gds
+
+# The README's picture of the grade. The flow's rules must always run on the
+# grade's folder through this make, since a make without the grade's settings
+# would rebuild it at release 1.0's.
+fast-picture: fast-prepare
+	$(FAST_MAKE) floorplan-picture
 
 # Gates: each stage's figures against signoff/pending under the grade's stage
 # names, the cell list at every stage, the SLVT cap, and the floorplan and
