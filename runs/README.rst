@@ -271,3 +271,13 @@ estimates.
      - 0 beyond a stock block's, on 6 of the 7 windows that hold the ECO's cells
      - 15,774
      - `e1_eco_release_1_1.rst <e1_eco_release_1_1.rst>`__
+   * - D17
+     - as E1
+     - ``--only drc`` on the ECO configuration with seed 13 (seeds 9 to 12 and 14 missed the last ECO window and were stopped early)
+     - as E1
+     - 0
+     - as E1
+     - 0
+     - 0 beyond a stock block's, on 4 of the 7 windows that hold the ECO's cells, the one of ``eco_cache_off_next_ao`` among them
+     - 15,774
+     - `d17_eco_drc_window.rst <d17_eco_drc_window.rst>`__
