@@ -148,6 +148,12 @@ fast-own-checks: fast-final fast-synth
 		CLOCK_MACRO_WINDOWS="$(FAST_MACRO_MEAN_WINDOWS)"
 
 # Hand-off views and their checks
+# 'make views' builds the grade's views beside release 1.0's and 1.1's. The
+# grade's own make names its VIEW_DIR.
+ifeq ($(VIEW_DIR),$(BUILD)/views)
+views: fast-views
+endif
+
 fast-views: fast-final fast-gds
 	$(FAST_MAKE) views
 
