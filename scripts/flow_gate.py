@@ -91,8 +91,10 @@ def main():
                 if key not in pending:
                     failures.append(f"{name} {value:g} and no pending row {key}")
 
-    # stale rows of this stage
-    prefix_rows = {key for key in pending if key.startswith("flow_") and key.endswith(f"_{args.stage}")}
+    # stale rows of this stage; the grade's stage names end like release 1.0's
+    # (fast_place and place), so the whole key is matched
+    own_key = re.compile(rf"flow_(setup|hold|drc|overflow)_{re.escape(args.stage)}")
+    prefix_rows = {key for key in pending if own_key.fullmatch(key)}
     for key in sorted(prefix_rows - misses):
         failures.append(f"pending row {key} lists nothing that fails: remove it")
 

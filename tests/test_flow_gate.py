@@ -42,6 +42,11 @@ def test_stale_row_fails():
     assert code == 1 and "remove it" in out, out
 
 
+def test_another_stage_row_is_not_stale():
+    code, out = run("setup_wns_ps 2.0\n", "flow_setup_fast_place  the grade's placement\n")
+    assert code == 0, out
+
+
 def test_corner_keys_are_held():
     code, out = run("setup_wns_ss_ps 3.0\nhold_wns_ff_ps -2.0\n", "")
     assert code == 1 and "flow_hold_place" in out, out
