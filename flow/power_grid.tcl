@@ -32,10 +32,13 @@ set mesh_lower_offset [centred_offset [expr {$core_y1 - $core_y0}]]
 set mesh_upper_offset [centred_offset [expr {$core_x1 - $core_x0}]]
 
 # Core grid
+# A grade may move the M5 straps (CORE_STRAP_OFFSET), so that a VDD strap
+# stands near the ends of the rows that stop at the banks' pin channels.
+set core_strap_offset [grade_setting CORE_STRAP_OFFSET 1.35]
 define_pdn_grid -name core -voltage_domains CORE -pins $mesh_upper
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset $core_strap_offset
 add_pdn_stripe -grid core -layer $mesh_lower -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_lower_offset
 add_pdn_stripe -grid core -layer $mesh_upper -width $mesh_width -spacing $mesh_spacing \

@@ -21,6 +21,13 @@ FAST_MACRO_CLOCK_OFFSET_PS := 40
 FAST_MACRO_CLOCK_WINDOWS := ss {-60 -20} ff {-40 -5}
 FAST_MACRO_MEAN_WINDOWS := clk:ss=-55:-25 clk:ff=-35:-10
 
+# Core M5 straps, in um from the core's west edge. Release 1.0's 1.35 puts the
+# VDD strap nearest the west band's row ends 4.9 um short of them, inside the
+# banks' pin channel, so those row ends hang on thin rails fed from one side,
+# and the grade's drop reached 3.11% of VDD there (run F2). At 0.42 a VDD strap
+# stands 0.47 um inside the row ends.
+FAST_CORE_STRAP_OFFSET := 0.42
+
 # Repair margins, in ps
 FAST_SETUP_MARGIN_PS := 0
 FAST_HOLD_MARGIN_PS := 5
@@ -39,7 +46,7 @@ FAST_OWN_DIR := $(FAST_DIR)/own_checks
 FAST_SIGNOFF_CONFIG := signoff/dsplane_fast.toml
 FAST_GRADE_ENV := CORE_PERIOD=$(FAST_PERIOD_PS) MACRO_CLOCK_OFFSET=$(FAST_MACRO_CLOCK_OFFSET_PS) \
 	MACRO_CLOCK_WINDOWS='$(FAST_MACRO_CLOCK_WINDOWS)' SETUP_MARGIN=$(FAST_SETUP_MARGIN_PS) \
-	HOLD_MARGIN=$(FAST_HOLD_MARGIN_PS)
+	HOLD_MARGIN=$(FAST_HOLD_MARGIN_PS) CORE_STRAP_OFFSET=$(FAST_CORE_STRAP_OFFSET)
 
 # The grade's make: the flow's, synthesis's, the views' and the own checks'
 # rules, on the grade's folders and the patched RTL
@@ -98,7 +105,7 @@ fast-gds: fast-prepare
 fast-picture: fast-prepare
 	$(FAST_MAKE) floorplan-picture
 
-# Gates: each stage's figures against signoff/pending under the grade's stage
+# Gates: each stage's figures against tb/pending under the grade's stage
 # names, the cell list at every stage, the SLVT cap, and the floorplan and
 # scan targets
 FAST_GATES := 3_place:fast_place 4_cts:fast_cts:hold 5_hold:fast_hold 6_1_global_route:fast_global_route \
