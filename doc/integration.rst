@@ -341,4 +341,4 @@ Sign-off status
 ---------------
 
 See the README's release section for what is signed off and what stays open. Open
-items stand in ``signoff/pending``.
+items stand in ``tb/pending``.

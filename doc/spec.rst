@@ -1518,5 +1518,5 @@ The block is signed off when the sign-off command gives SIGNOFF PASS on a full r
 from a clean checkout (``make signoff``) and the checks above pass. CI runs the lock,
 design and bench checks, the early check on the placed design and the flow through
 detailed routing, followed by the equivalence check of the routed netlist against the
-RTL. Every miss that is still open stands in ``signoff/pending`` with its figure, and the
+RTL. Every miss that is still open stands in ``tb/pending`` with its figure, and the
 runs table in ``runs/`` keeps the figures of every run that decided something.

@@ -127,7 +127,7 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_STAMPS)/gds.sha
 
 eco-gds: $(ECO_FLOW_DIR)/6_final.gds
 
-# Gates: the edit, route and final figures against signoff/pending, the cell
+# Gates: the edit, route and final figures against tb/pending, the cell
 # list at every stage and the floorplan and scan targets
 ECO_GATES := 6_2_route:route 6_final:final
 ECO_CHECKED_STAGES := 6_1_global_route 6_2_route 6_3_fill 6_final

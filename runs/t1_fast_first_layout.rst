@@ -119,7 +119,7 @@ at SS and -27.5 ps at FF). The view checks, the equivalence of the final netlist
 release 1.1's RTL (23 s) and the early sign-off run on the placed block passed too.
 
 The placement stage ends 6 ps short by ideal clocks, at the line FIFO's clock gate
-enables, and the repair behind the tree recovers it. It stands in ``signoff/pending``
+enables, and the repair behind the tree recovers it. It stands in ``tb/pending``
 as ``flow_setup_fast_place``.
 
 What went wrong (F1)

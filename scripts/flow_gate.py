@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a flow stage's report to its bars unless signoff/pending lists the miss."""
+"""Hold a flow stage's report to its bars unless tb/pending lists the miss."""
 
 import argparse
 import pathlib
@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("--stage", required=True)
-    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     parser.add_argument("--require", action="append", default=[],
                         help="a figure that the report must hold")
     parser.add_argument("--skip", action="append", default=[], choices=["setup", "hold", "drc"],
