@@ -53,7 +53,7 @@ test-function:
 
 test-flow: place final gds
 
-# Each stage's slack, overflow and router figures against signoff/pending, then
+# Each stage's slack, overflow and router figures against tb/pending, then
 # the cell list at every stage, the SLVT cap and the floorplan targets.
 test-gates: test-flow check-floorplan check-stages
 	@for gate in $(FLOW_GATES); do \
@@ -91,26 +91,30 @@ test-eco: test-flow
 	$(MAKE) --no-print-directory eco-equiv-unpatched
 	$(MAKE) --no-print-directory eco-equiv
 
-# The whole block from the RTL to GDS and its views, then every sign-off check,
-# the own checks and the view checks, each of which runs even when one before it
-# fails, and then the same for the release 1.1 ECO (mk/eco.mk) and the 1.60 GHz
-# grade (mk/fast.mk). SIGNOFF_FLAGS passes --record or --release to all three
-# sign-off runs.
+# Every release from the RTL to GDS and its views, then for each every sign-off
+# check, the own checks and the view checks, each of which runs even when one
+# before it fails: release 1.0 and then the 1.1 ECO (mk/eco.mk) in this make,
+# and the 1.60 GHz grade (mk/fast.mk) beside them, so that two sign-off runs
+# share the machine at most. SIGNOFF_FLAGS passes --record or --release to all
+# three sign-off runs.
 SIGNOFF_FLAGS ?=
-# The sign-off run gets THREADS cores, but never all of the machine's: its timing
-# audit is one long single-threaded session, and is kept a core of its own.
+# A sign-off run's timing audit is one long single-threaded session, so the two
+# runs side by side leave a core to each audit and share the rest.
 CORES := $(shell nproc)
-SIGNOFF_JOBS ?= $(shell t=$(THREADS); c=$(CORES); if [ $$t -ge $$c ]; then t=$$((c - 1)); fi; \
-	if [ $$t -lt 1 ]; then t=1; fi; echo $$t)
+SIGNOFF_JOBS ?= $(shell t=$(THREADS); c=$$(( ($(CORES) - 2) / 2 )); \
+	if [ $$t -gt $$c ]; then t=$$c; fi; if [ $$t -lt 1 ]; then t=1; fi; echo $$t)
+SIGNOFF_FAST_LOG := $(BUILD)/signoff/fast-signoff.log
 .PHONY: signoff
-signoff: final gds views eco-final eco-gds
-	@status=0; \
+signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-synth
+	@mkdir -p $(dir $(SIGNOFF_FAST_LOG)); status=0; \
 	$(MAKE) --no-print-directory check-release-digests || status=1; \
+	$(MAKE) --no-print-directory fast-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) > $(SIGNOFF_FAST_LOG) 2>&1 & fast=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
+	wait $$fast || status=1; \
+	echo "== the 1.60 GHz grade (log $(SIGNOFF_FAST_LOG))"; cat $(SIGNOFF_FAST_LOG); \
 	exit $$status
 
 # Release databases
