@@ -239,9 +239,10 @@ netlist the block draws 207 mW at TT, 167 mW of it in the macros' typical views
 Hand-off views
 --------------
 
-Release 1.1 is the one handed off. ``make views`` builds its views from the ECO
-database under ``build/eco/views``, and release 1.0's from the flow's database under
-``build/views``. ``make eco-check-views`` and ``make check-views`` check each set as
+Release 1.1 is the one handed off at 1.40 GHz, and release 1.2 at 1.60 GHz (see
+below). ``make views`` builds 1.1's views from the ECO database under
+``build/eco/views``, release 1.0's from the flow's database under ``build/views``, and
+1.2's under ``build/fast/views``. ``make eco-check-views`` and ``make check-views`` check each set as
 the partition uses it, and both run in ``make signoff``. The ECO moves no pin and
 changes no port, so the 1.1 views drop into a partition built against 1.0's. The
 view checks' flat timing of all 10,304 port arcs differs from 1.0's by 1.6 ps at most
@@ -322,6 +323,100 @@ build it keeps 450 cells (140 logic cells in each flavour, 420 in all, and 30 ta
 filler and decap cells) and removes 213: 183 below unit drive, 66 wide AND-OR or OR-AND
 cells (63 of them also below unit drive), and 27 with no layout in their flavour's LEF.
 
+The 1.60 GHz grade
+------------------
+
+Release 1.2 is the same block at 1.60 GHz (625 ps at SS), with release 1.1's function,
+laid out afresh in release 1.0's outline with the same pins in the same order, so it
+takes the same place in the partition's floorplan. The sign-off command's frozen check
+holds its ports, pin shapes, pin order and outline to release 1.0's. ``make views``
+builds its views under ``build/fast/views`` (``make fast-views``), and
+``make fast-check-views`` checks them as for the other releases. Its SDC files take
+625 ps as their default period, so the partition reads them as they are.
+
+Port timing
+~~~~~~~~~~~
+
+The west ports keep 40% of the core period outside, which is 250 ps at 625 ps, with
+the same loads and driving cell. The register port keeps its 2 ns and its 4 ns clock.
+
+The views' flat timing of the grade differs from release 1.1's, because every cell of
+the grade was placed and sized anew. The table gives, for each west group and the
+register port, the most setup and hold that the block asks at its inputs and the
+latest and earliest clock to output, counted from the clock pin (the view checks'
+flat timing of the grade's database, T2, and of release 1.1's, E1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (ps, release 1.1 and the grade)
+     - Setup at SS, most
+     - Hold at FF, most
+     - Clock to output at SS, latest
+     - Clock to output at FF, earliest
+   * - ``pk_in_*``
+     - 23.6, -6.9
+     - 152.8, 155.9
+     - 539.3, 554.4
+     - 287.2, 288.2
+   * - ``pl_out_*``
+     - 46.8, 32.2
+     - 152.1, 138.6
+     - 638.4, 568.5
+     - 246.5, 228.9
+   * - ``pk_cmd_*``
+     - -2.7, -10.2
+     - 155.2, 149.4
+     - 577.0, 511.0
+     - 288.3, 261.2
+   * - ``pl_cmd_*``
+     - 27.1, -1.5
+     - 150.1, 136.0
+     - 607.9, 556.3
+     - 245.1, 227.1
+   * - ``pl_rsp_*``
+     - -48.4, -46.2
+     - 148.2, 138.7
+     - 555.3, 534.7
+     - 276.5, 263.7
+   * - ``pl_in_*``
+     - 4.9, -14.2
+     - 157.2, 146.8
+     - 564.9, 538.2
+     - 279.7, 267.4
+   * - ``pk_out_*``
+     - 38.9, 19.1
+     - 146.1, 139.2
+     - 639.6, 581.2
+     - 243.2, 225.3
+   * - ``reg_*``
+     - 213.6, 292.2
+     - 31.2, 84.2
+     - 649.1, 813.8
+     - 195.4, 208.9
+
+Most of the grade's latest west outputs come 20 to 70 ps sooner at SS, and its west
+inputs ask up to 30 ps less setup. The packed input's ready comes 15 ps later
+(554.4 ps) and the plane response asks 2 ps more setup. The hold that the west inputs
+ask at FF moves by -14 to +3 ps, and the earliest west output at FF comes up to 27 ps
+sooner (``pk_cmd_ready``), which the L2 slice's own hold must allow for. The register
+port asks 79 ps more setup and 53 ps more hold, and ``reg_ack`` comes 165 ps later at
+SS (813.8 ps), all well inside its 2 ns budgets on the 4 ns clock.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+With the workload run on its final netlist the grade draws 236.5 mW at TT, against
+207 mW for release 1.0, an estimate that rests on the macros' assumed powers, which
+the grade's limits raise with the clock to 2.29, 1.72 and 3.43 mW (41.8 mW in all).
+Its static drop is 1.11% on ``VDD`` and 2.14% on ``VSS`` (run T2), against 2.30% and
+1.37% for releases 1.0 and 1.1. The grade's M5 straps stand 0.93 um further west than
+release 1.0's, which puts a ``VDD`` strap at the row ends of the west band next to the
+banks' pin channels, where release 1.0's worst point lies. The worst rail of the grade
+is therefore ``VSS``, and the partition keeps 0.86 points of the 3% above the grade's
+straps, against 0.7 above release 1.1's. The M9 straps, the block's supply pins, are
+the same in both.
+
 Known limits
 ------------
 
@@ -336,6 +431,11 @@ Known limits
 - The sign-off DRC draws a share of the die's 338 windows in each run. The windows
   covered so far and their markers are in the DRC record (run D1).
 - At 8 lanes the split latency can reach 11 cycles. The block is built at 16.
+- The 1.60 GHz grade's macro inputs keep +30 ps or so of setup at SS on the macros'
+  typical-only views with a 10% derate. The kit's own cells slow by 35 to 48% from
+  typical to SS, and if the macros slowed alike that margin would be 0 to 12 ps
+  (design review, row 44). It is the thinnest margin of the grade that rests on an
+  estimate.
 
 Sign-off status
 ---------------

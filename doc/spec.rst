@@ -1320,6 +1320,18 @@ and a netlist with more of them adds 5 to 12% to the cells' power, so the plan a
 2.76 to 2.94% of VDD, under the 3% limit with the same grid. Leakage at TT is under
 0.5 mW even with a quarter of the cells in SLVT, and adds under 0.03 points.
 
+The grade's first layout dropped 3.11% of VDD all the same, at one place: the east
+ends of the west band's rows next to the first bank's pin channel, at the north and
+south edges (run F2). Those rows end at x = 20.87 um, and with the M5 straps at
+release 1.0's offset (1.35 um) the VDD strap nearest them stands at 21.33 um, inside
+the channel, where it crosses no rail. The row ends then hang on 4.9 um of M1 and M2
+rail fed from one side, with clock leaf buffers and hold buffers on them. Release
+1.0's worst point lies there too. The grade moves its core M5 straps to an offset of
+0.42 um, which puts a VDD strap 0.47 um inside the row ends, and its drop is 1.11% of
+VDD and 2.14% of VSS (run T2). VSS rises because its straps move away from the same
+row ends, and stays under the limit. The M8 and M9 mesh and the supply pins are
+unchanged.
+
 Cell list
 ---------
 

@@ -281,3 +281,53 @@ estimates.
      - 0 beyond a stock block's, on 4 of the 7 windows that hold the ECO's cells, the one of ``eco_cache_off_next_ao`` among them
      - 15,774
      - `d17_eco_drc_window.rst <d17_eco_drc_window.rst>`__
+   * - B1
+     - release 1.0, rebuilt from the landed commit on a new machine, with R1's figures
+     - ``--only slack`` on ``dsplane``, the worst path of each budget group for the 1.60 GHz budget
+     - +39.7
+     - 0
+     - +6.6 at FF
+     - 0
+     - not run
+     - 15,772
+     - `t1_fast_first_layout.rst <t1_fast_first_layout.rst>`__
+   * - T1
+     - release 1.2, release 1.1's RTL at 625 ps, 67,604 cells, 83,149 logic instances final
+     - routed (``make fast``, 6 threads); own checks, view checks, equivalence and early run pass
+     - +8.8 (flow); -6.0 at placement
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0 router violations
+     - 15,171 at placement
+     - `t1_fast_first_layout.rst <t1_fast_first_layout.rst>`__
+   * - F1
+     - as T1
+     - ``signoff run --record`` on ``dsplane_fast``, stopped after 27 minutes when the grade's folder was rebuilt under it
+     - +16.7 (sign-off)
+     - 0
+     - met
+     - 0
+     - not reached
+     - as T1
+     - `t1_fast_first_layout.rst <t1_fast_first_layout.rst>`__
+   * - F2
+     - as T1
+     - ``signoff run --record`` on ``dsplane_fast``, stopped after 48 minutes when T2 was built; bench, coverage, mutants and gate simulation fail on the directed run (a bench fault), IR drop 3.11% of VDD
+     - +16.7 (sign-off)
+     - 0
+     - met
+     - 0
+     - 0 beyond a stock block's
+     - as T1
+     - `t2_fast_release_layout.rst <t2_fast_release_layout.rst>`__
+   * - T2
+     - release 1.2, M5 straps at 0.42 um, 82,174 logic instances final
+     - routed; ``--only power,ir``: 1.11% of VDD, 2.14% of VSS, 236.5 mW; own checks, view checks and equivalence pass
+     - +16.7 (flow); -4.4 at placement
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0 router violations
+     - 15,870
+     - `t2_fast_release_layout.rst <t2_fast_release_layout.rst>`__

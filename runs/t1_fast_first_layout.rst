@@ -2,8 +2,8 @@ B1, T1 and F1: the 1.60 GHz grade's budget and first layout
 ===========================================================
 
 B1 is the sign-off command's timing alone (``signoff run signoff/dsplane.toml --only
-slack``) on release 1.0's database, rebuilt from this checkout on a new machine equal
-byte for byte to the landed build. Its slack table, sorted into the budget's path
+slack``) on release 1.0's database, rebuilt from the landed commit on a new machine.
+Its slack table, sorted into the budget's path
 groups by ``scripts/path_groups.py``, gave the worst path of each group for the
 restated budget (specification, "Timing budget at 1.60 GHz"). T1 is the grade's first
 layout, ``make fast`` at 6 threads with the plan of ``mk/fast.mk`` (625 ps, synthesis

@@ -106,13 +106,16 @@ The test command, which CI runs on every landing, is
 
 It runs the project's own script tests, the sign-off command's lock, design, bench,
 mutant and coverage checks on the RTL, the flow at full size through detailed routing
-with each stage's figures held to `signoff/pending`, the cell list at every stage and
+with each stage's figures held to `tb/pending`, the cell list at every stage and
 the planned size at placement, the floorplan and scan targets, the early sign-off run
 on the placed block, the scan shift, the reset check and the clock check on the routed block, the
 equivalence proofs of the synthesized and the final netlist, and release 1.1: the
 patched model's tests and bench, the ECO on the routed database with its gates and
 scan shift, and its equivalence proof, after the same proof has failed on release
-1.0's netlist. It took 27 minutes on a clean clone of 46117d0. Other targets:
+1.0's netlist. Beside all of that, in a make of its own on 6 threads, it runs release
+1.2: the 1.60 GHz grade's flow through detailed routing with its gates, its early
+sign-off run, its pin order against release 1.0's, and the proof of its final netlist
+against release 1.1's RTL. It took @CI_TIME@. Other targets:
 
 | target | what it does |
 |---|---|
@@ -120,12 +123,15 @@ scan shift, and its equivalence proof, after the same proof has failed on releas
 | `make place` | floorplan, pins, macros, grid, scan swap and stitching, placement |
 | `make final` | clock tree, hold repair, routing, fill, final database |
 | `make gds` | the merged GDS and the layout pictures |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of releases 1.0, 1.1 and 1.2: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make check-views` | the partition's checks of the views |
-| `make signoff` | release 1.0 and the 1.1 ECO from a clean checkout, then for each the sign-off command, the own checks and the view checks (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | releases 1.0, 1.1 and 1.2 from a clean checkout, their databases held to `runs/release_digests.sha256`, then for each the sign-off command, the own checks and the view checks, two sign-off runs at a time (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make eco` | release 1.1: the patches of `eco/` on a copy, and the ECO on release 1.0's routed database, to GDS in `build/eco/flow` |
 | `make eco-views`, `make eco-check-views` | release 1.1's hand-off views in `build/eco/views`, and their checks (`make views` builds them too) |
 | `make eco-equiv`, `make eco-own-checks`, `make eco-signoff` | the ECO netlist proven equal to the patched RTL; the own checks and the whole sign-off of the ECO |
+| `make fast`, `make fast-picture` | release 1.2: release 1.1's RTL synthesized and laid out at 625 ps with the plan of `mk/fast.mk`, to GDS in `build/fast/flow`, and its picture |
+| `make fast-gates`, `make fast-own-checks`, `make fast-equiv` | the grade's flow gates, cell list and floorplan targets; its own checks at its skew budget; its final netlist proven equal to release 1.1's RTL |
+| `make fast-views`, `make fast-check-views`, `make fast-signoff` | the grade's hand-off views and their checks, and its whole sign-off |
 | `make own-checks` | scan shift, control outputs after reset, clock skew, insertion delay and the macro clock offset |
 | `make floorplan-picture` | the README's picture of the final layout without wires |
 | `make model` | the Murphi model checks of the metadata protocol (outside CI) |
@@ -135,9 +141,12 @@ scan shift, and its equivalence proof, after the same proof has failed on releas
 Runs repeat exactly only at the same thread count of the flow. R1 ran as
 `make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an
 empty `build/`, and S8 as `make signoff THREADS=6 FLOW_THREADS=8 SIGNOFF_FLAGS=--record`;
-both built the same layout. The sign-off command gets `THREADS` cores, but at most one
-fewer than the machine has, so that its single-threaded timing audit keeps a core
-(`SIGNOFF_JOBS`). The audit takes about 40 minutes a mode on this block, and the
+both built the same layout. The grade's make always runs its flow on 6 threads. In
+`make signoff` each of the two sign-off runs side by side gets `THREADS` cores, but at
+most half of what the machine has after a core for each run's single-threaded timing
+audit (`SIGNOFF_JOBS`, 6 on 15 cores). The flow's rules must run on the grade's folder
+only through `mk/fast.mk`'s targets: a make without the grade's settings rebuilds it
+at release 1.0's (record T1). The audit takes about 40 minutes a mode on this block, and the
 configuration doubles the command's time-outs for it (record A1).
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
