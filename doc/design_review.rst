@@ -498,8 +498,9 @@ figures of the plan, and none that makes a limit fail.
      - minor
      - The hold need is restated for LVT and SLVT launch flops, and the offset of 40 ps is
        kept because taking any of it off costs hold at every short macro input.
-     - Sign-off hold at FF with the macros' 55 ps (run F2); the macro inputs' setup after
-       hold repair (+30.0 ps, F2); the hold buffers at macro inputs by class (T1).
+     - Sign-off hold at FF with the macros' 55 ps (runs F2 on T1 and R3 on T2); the macro
+       inputs' setup after hold repair (+30.0 ps in F2, +28.5 ps in R3); the hold buffers
+       at macro inputs by class (T1, T2).
    * - 43
      - The hold reasoning left out the capture pin's hold time and the repair margin.
        A direct hop tolerates 21.2 ps of skew with RVT flops, 13.1 with LVT and 6.7 with
@@ -511,13 +512,13 @@ figures of the plan, and none that makes a limit fail.
      - The hold inequality is given with both terms and per flavour. Where the buffers go
        is stated from the repair's classes, and the RVT flop figure is kept as the
        slowest launch for setup.
-     - Hold at every corner and mode (F2); the hold buffers by class (T1); the scan
-       shift check through every chain (T1).
+     - Hold at every corner and mode (F2, R3); the hold buffers by class (T1, T2); the
+       scan shift check through every chain (T1, T2).
    * - 44
      - The macros have typical-only views with a 10% derate. The kit's own cells slow 35
        to 48% from typical to SS and a flop's setup up to 72%. Scaled alike, the macros'
        setup at SS would be 74 to 86 ps, and the grade's +30.0 ps at the macro inputs
-       would be +0.5 to +12 ps.
+       (T1) would be +0.5 to +12 ps, and the release layout's +28.5 ps (T2) -1 to +10.
      - minor
      - No limit fails. The margin is stated as resting on the estimate, and the
        integration notes list it. The design is not changed for it.
@@ -529,7 +530,7 @@ figures of the plan, and none that makes a limit fail.
      - minor
      - The row is added, with 286 ps for the macro outputs.
      - The own clock check's macro window on the grade (mean offset -44.9 ps at SS and
-       -27.5 ps at FF, T1).
+       -27.5 ps at FF in T1, -40.6 and -24.6 ps in T2).
    * - 46
      - The plan did not say what the hazard check feeds. If the table read waited for
        its result, the check would be budgeted as a macro input (344 ps), which all-LVT
@@ -537,15 +538,18 @@ figures of the plan, and none that makes a limit fail.
      - minor
      - Stated: the tables are read at the candidate's index without waiting for the
        check, and the check feeds only registers.
-     - Sign-off timing of the check into ``u_merge_ctrl.slot_free`` (+35.5 ps, F2); the
-       bench's metadata runs, which count a read only when the check passes.
+     - Sign-off timing of the check into ``u_merge_ctrl.slot_free`` (+35.5 ps in F2,
+       +34.4 ps in R3); the bench's metadata runs, which count a read only when the check
+       passes.
    * - 47
      - The IR estimate added the macros to 41.7 mW (41.79), counted the leakage of LVT
        and SLVT cells but not their larger switching energy (4 to 59% per edge), and gave
        only the VDD rail. The drop could reach 2.76 to 2.94%, not about 2.6%.
      - minor
      - Corrected, with both rails of release 1.0 and the range.
-     - Sign-off IR drop of the grade on both rails with the workload's activity (F2).
+     - Sign-off IR drop of the grade on both rails with the workload's activity: 3.11% of
+       VDD on T1 (F2), which moved the grid's M5 straps, and 1.11% of VDD and 2.14% of VSS
+       on T2 (R3).
    * - 48
      - Figures did not agree. The table gave +31.7 ps for the worst west input while the
        text gave +27.1 ps for ``pl_out_ready``, the write-back path kept 15 ps less than
@@ -556,4 +560,5 @@ figures of the plan, and none that makes a limit fail.
      - Every figure is now sign-off's, in one table, with the worst west input named,
        the write-back path's setup and reconvergence change given, the write-back sum
        named as the deepest logic, and the count of valid entries added.
-     - Sign-off timing of the grade (F2), by path group with ``scripts/path_groups.py``.
+     - Sign-off timing of the grade (F2, R3), by path group with
+       ``scripts/path_groups.py``.

@@ -431,9 +431,9 @@ Known limits
 - The sign-off DRC draws a share of the die's 338 windows in each run. The windows
   covered so far and their markers are in the DRC record (run D1).
 - At 8 lanes the split latency can reach 11 cycles. The block is built at 16.
-- The 1.60 GHz grade's macro inputs keep +30 ps or so of setup at SS on the macros'
-  typical-only views with a 10% derate. The kit's own cells slow by 35 to 48% from
-  typical to SS, and if the macros slowed alike that margin would be 0 to 12 ps
+- The 1.60 GHz grade's macro inputs keep +28.5 ps of setup at SS on the macros'
+  typical-only views with a 10% derate (run R3). The kit's own cells slow by 35 to 48%
+  from typical to SS, and if the macros slowed alike that margin would be -1 to +10 ps
   (design review, row 44). It is the thinnest margin of the grade that rests on an
   estimate.
 

@@ -1166,12 +1166,18 @@ macro figures.
      - -38.3
      - -14.3
      - +30.7
-   * - Worst setup slack at SS, the grade at 625 ps (run F1)
+   * - Worst setup slack at SS, the grade's first layout at 625 ps (T1, run F1)
      - +16.7
      - +332.6
      - +30.0
      - +31.7
      - +79.4
+   * - Worst setup slack at SS, the grade's release layout at 625 ps (T2, run R3)
+     - +21.2
+     - +323.9
+     - +28.5
+     - +25.8
+     - +61.7
 
 The register port keeps its 4 ns clock and 2 ns outside, so its budgets and its slack
 (+1,527.9 ps in and +1,381.8 ps out in run B1) do not move. The crossings lose 89 ps of
@@ -1233,32 +1239,38 @@ The grade's first layout found the time where the analysis above expected it.
    * - Path (slack in ps at SS, sign-off)
      - Release 1.0 at 714 (B1)
      - Unchanged at 625
-     - The grade at 625 (F1)
-     - Logic, 1.0 and the grade
+     - The grade's first layout at 625 (T1, F1)
+     - The grade's release layout at 625 (T2, R3)
+     - Logic, 1.0 and T1
    * - Write-back address sum
      - +41.9
      - -47.1
      - +30.0
+     - +21.2 (the grade's worst path)
      - 533 and 441 ps, 18 stages each
    * - Hazard check into the merge slot state
      - +66.3
      - -22.7
      - +35.5
+     - +34.4
      -
    * - Count of valid entries
      - +45.3
      - -43.7
-     - +16.7 (the grade's worst path)
+     - +16.7 (T1's worst path)
+     - +31.2
      -
    * - ``pl_out_ready`` into the line FIFO's mask
      - +39.7
      - -14.3
      - +36.4
+     - +41.9 (+25.8 into bit 59, the worst west input)
      - 294 and 242 ps
    * - Register to macro input, worst
      - +50.7
      - -38.3
      - +30.0
+     - +28.5
      -
 
 The write-back sum was synthesized as a shorter carry structure, 16 of its 18 stages in
@@ -1267,12 +1279,15 @@ The slack of a path does not move by its logic alone. On the write-back path the
 capture flop's setup grew by 13 ps with a slower data edge and the reconvergence
 credit fell by 5 ps, so the path kept 15 ps less than its shorter logic gave. The
 worst west input of the grade is ``pk_out_ready`` into a clock gate enable of the beat
-FIFO, +31.7 ps. The macro inputs keep +30.0 ps with the 40 ps offset.
+FIFO, +31.7 ps. The macro inputs keep +30.0 ps with the 40 ps offset. The release
+layout, T2, differs from T1 only by the moved M5 straps (Power and IR drop below), and
+its paths moved by up to 15 ps either way, its worst now the write-back sum at
++21.2 ps.
 
 The macro figures rest on typical-only views with a 10% derate, as the limits set
 them. The kit's own cells slow by 35 to 48% from typical to SS, and a flop's setup by
 up to 72%. If the macros slowed alike, their setup at SS would be 74 to 86 ps instead
-of 55, and the grade's +30.0 ps at the macro inputs would be +0.5 to +12 ps. No limit
+of 55, and the grade's +28.5 ps at the macro inputs (T2) would be -1 to +10 ps. No limit
 fails by that, but it is the thinnest margin that rests on an estimate, and the
 integration notes list it.
 

@@ -47,6 +47,7 @@ test-scripts: test-checks test-floorplan-check test-own-checks test-view-checks
 	python3 tests/test_flow_gate.py
 	python3 tests/test_pin_order.py
 	python3 tests/test_eco_chains.py
+	python3 tests/test_gds_digest.py
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function -j $(THREADS)
@@ -118,19 +119,27 @@ signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-sy
 	exit $$status
 
 # Release databases
-# Each release's build must come out byte for byte as it was released.
+# Each release's build must come out byte for byte as it was released. A GDS
+# carries the date when it was written, so a GDS is hashed with its dates
+# zeroed (scripts/gds_digest.py) and every other file as it stands.
 # runs/release_digests.sha256 is written by 'make release-digests' from a
 # build of the release commits, and 'make check-release-digests' compares a
 # new build with it.
 RELEASE_DIGESTS := runs/release_digests.sha256
-RELEASE_FILES := $(SYNTH_NETLIST) $(foreach suffix,odb def gds spef,$(FLOW_DIR)/6_final.$(suffix)) \
-	$(foreach suffix,odb def gds spef,$(ECO_FLOW_DIR)/6_final.$(suffix))
+RELEASE_FILES := $(SYNTH_NETLIST) $(foreach suffix,odb def spef,$(FLOW_DIR)/6_final.$(suffix)) \
+	$(foreach suffix,odb def spef,$(ECO_FLOW_DIR)/6_final.$(suffix))
+RELEASE_GDS := $(FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.gds
 
 .PHONY: release-digests check-release-digests
 release-digests:
-	@{ echo "# sha256 of the release databases, written by make release-digests"; \
+	@{ echo "# sha256 of the release databases, written by make release-digests; GDS with dates zeroed"; \
 		sha256sum $(RELEASE_FILES); } > $(RELEASE_DIGESTS)
+	python3 scripts/gds_digest.py $(RELEASE_GDS) >> $(RELEASE_DIGESTS)
 	@cat $(RELEASE_DIGESTS)
 
 check-release-digests:
-	grep -v '^#' $(RELEASE_DIGESTS) | sha256sum --check
+	@mkdir -p $(BUILD)
+	sha256sum $(RELEASE_FILES) > $(BUILD)/release_digests.now
+	python3 scripts/gds_digest.py $(RELEASE_GDS) >> $(BUILD)/release_digests.now
+	grep -v '^#' $(RELEASE_DIGESTS) | diff - $(BUILD)/release_digests.now
+	@echo "release databases unchanged"
