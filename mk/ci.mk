@@ -119,7 +119,8 @@ signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-sy
 	exit $$status
 
 # Release databases
-# Each release's build must come out byte for byte as it was released. A GDS
+# Each release's build (1.0, the 1.1 ECO and the 1.2 grade) must come out byte
+# for byte as it was released. A GDS
 # carries the date when it was written, so a GDS is hashed with its dates
 # zeroed (scripts/gds_digest.py) and every other file as it stands.
 # runs/release_digests.sha256 is written by 'make release-digests' from a
@@ -127,8 +128,9 @@ signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-sy
 # new build with it.
 RELEASE_DIGESTS := runs/release_digests.sha256
 RELEASE_FILES := $(SYNTH_NETLIST) $(foreach suffix,odb def spef,$(FLOW_DIR)/6_final.$(suffix)) \
-	$(foreach suffix,odb def spef,$(ECO_FLOW_DIR)/6_final.$(suffix))
-RELEASE_GDS := $(FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.gds
+	$(foreach suffix,odb def spef,$(ECO_FLOW_DIR)/6_final.$(suffix)) \
+	$(FAST_SYNTH_DIR)/$(SYNTH_TOP).v $(foreach suffix,odb def spef,$(FAST_FLOW_DIR)/6_final.$(suffix))
+RELEASE_GDS := $(FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.gds $(FAST_FLOW_DIR)/6_final.gds
 
 .PHONY: release-digests check-release-digests
 release-digests:
