@@ -120,9 +120,9 @@ signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-sy
 
 # Release databases
 # Each release's build (1.0, the 1.1 ECO and the 1.2 grade) must come out byte
-# for byte as it was released. A GDS
-# carries the date when it was written, so a GDS is hashed with its dates
-# zeroed (scripts/gds_digest.py) and every other file as it stands.
+# for byte as it was released. A GDS carries the date when it was written, so
+# it is hashed with its dates zeroed (scripts/gds_digest.py), and every other
+# file as it stands.
 # runs/release_digests.sha256 is written by 'make release-digests' from a
 # build of the release commits, and 'make check-release-digests' compares a
 # new build with it.
