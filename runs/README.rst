@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. ``signoff.csv`` holds the main figures of
-run S8 (``dsplane``, release 1.0) and of run E1 (``dsplane_eco``, release 1.1) as
-``signoff run --record`` wrote them, for the command's ``record`` check. Slack is at the slow corner in ``func`` unless
+run S8 (``dsplane``, release 1.0), of run E1 (``dsplane_eco``, release 1.1) and of run
+R3 (``dsplane_fast``, release 1.2) as ``signoff run --record`` wrote them, for the
+command's ``record`` check. R3 wrote release 1.0's and 1.1's rows again with the same
+values. Slack is at the slow corner in ``func`` unless
 stated, hold at the worst corner. Area is standard-cell area without tap, filler and
 decap. Figures that rest on the SRAM macros use their typical-only views and are
 estimates.
@@ -331,3 +333,33 @@ estimates.
      - 0 router violations
      - 15,870
      - `t2_fast_release_layout.rst <t2_fast_release_layout.rst>`__
+   * - CI1
+     - commit 669500f
+     - ``.ci/run`` on a clean clone, beside F2 and T2: pass, 37 minutes
+     - as T1
+     - 0
+     - as T1
+     - 0
+     - 0 router violations
+     - as T1
+     - `t2_fast_release_layout.rst <t2_fast_release_layout.rst>`__
+   * - R3
+     - releases 1.0, 1.1 and 1.2 from commit 7b09d21
+     - ``make signoff ... SIGNOFF_FLAGS=--record`` in a clean clone: SIGNOFF PASS on 1.0 and 1.1, SIGNOFF OPEN on 1.2 (bench fault), own and view checks pass on all three; the digest step failed on GDS dates
+     - +21.2 (1.2), +39.7 (1.0)
+     - 0
+     - +4.6 at FF (1.2), +6.6 (1.0)
+     - 0
+     - 0 beyond a stock block's
+     - 15,870 (1.2)
+     - `r3_release_1_2.rst <r3_release_1_2.rst>`__
+   * - CI3
+     - commit bfb5470
+     - ``.ci/run`` on a clean clone, beside R3's last sign-off run: pass, 24 minutes
+     - as T2
+     - 0
+     - as T2
+     - 0
+     - 0 router violations
+     - as T2
+     - `r3_release_1_2.rst <r3_release_1_2.rst>`__

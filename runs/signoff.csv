@@ -53,3 +53,32 @@ dsplane_eco,split_tile_lane_cycles,64
 dsplane_eco,synth_cells,67311
 dsplane_eco,timed_endpoints,115812
 dsplane_eco,wire_length_um,898095
+dsplane_fast,bench_cache_cleared_split_latency_cycles,8
+dsplane_fast,bench_cache_off_merge_tile_cycles,4
+dsplane_fast,bench_cache_off_mixed_tile_cycles,7.175
+dsplane_fast,bench_cache_off_split_tile_cycles,4
+dsplane_fast,bench_column_merge_tile_cycles,4
+dsplane_fast,bench_column_split_tile_cycles,4
+dsplane_fast,bench_lanes,16
+dsplane_fast,bench_merge_tile_cycles,4
+dsplane_fast,bench_mixed_tile_cycles,7.234
+dsplane_fast,bench_split_latency_cycles,8
+dsplane_fast,bench_split_tile_cycles,4
+dsplane_fast,bench_tworow_merge_tile_cycles,4
+dsplane_fast,bench_tworow_split_tile_cycles,4
+dsplane_fast,cell_area_um2,15870.4
+dsplane_fast,core_area_um2,32481.3
+dsplane_fast,die_area_um2,33313
+dsplane_fast,excepted_endpoints,292
+dsplane_fast,exceptions,8
+dsplane_fast,hold_slack_ns,0.004612
+dsplane_fast,max_delays_ns,0.625
+dsplane_fast,merge_tile_lane_cycles,64
+dsplane_fast,mixed_tile_lane_cycles,115.744
+dsplane_fast,period_ns,0.625
+dsplane_fast,power_mw,236.495
+dsplane_fast,setup_slack_ns,0.021171
+dsplane_fast,split_tile_lane_cycles,64
+dsplane_fast,synth_cells,67586
+dsplane_fast,timed_endpoints,115812
+dsplane_fast,wire_length_um,867977

@@ -8,7 +8,8 @@ bytes, or raw stencil beyond 55 exceptions). A merge reads the planes back and r
 the packed tile. A 256-tile metadata cache in two SRAM tables, a one-cycle hazard check
 over 16 tiles in flight and 16 staging register files carry the traffic at one tile
 every 4 cycles in each direction. The block is built flat on ASAP7 with a yield-approved
-restricted cell list, at 1.40 GHz.
+restricted cell list, at 1.40 GHz, and as a 1.60 GHz speed grade in the same outline
+and pins (release 1.2).
 
 <img src="runs/layout.png" alt="dsplane floorplan: split banks along the north edge, merge banks along the south edge, the two tables on the east edge, cells grey, wires left out" width="200">
 
@@ -20,7 +21,23 @@ band along the west edge, where the 2,508 pins of the L2 slice interface sit.
 
 ## Status
 
-Release 1.1 is the current release. It adds register 6, `CONTROL`, whose bit 0
+Release 1.2 is the 1.60 GHz speed grade: release 1.1's function synthesized and laid
+out afresh at 625 ps in release 1.0's outline, pins and pin order, beside the 1.40 GHz
+releases, which `make` still rebuilds byte for byte. Its first layout met 625 ps, and
+its release layout (run T2) has +21.2 ps of setup at SS and +4.6 ps of hold at FF at
+sign-off, with the static drop at 1.11% of VDD and 2.14% of VSS after its M5 straps were
+moved for the drop (records T1 and T2). The grade is **not signed off**: the locked bench's
+directed run fails at 625 ps on a check of its own (a register write during which two
+commands were accepted before the core could see the request), so bench, coverage,
+mutants and gate simulation stand open in `tb/pending` (record T2, "The directed run").
+Run R3, `make signoff` in a clean clone of commit 7b09d21 with
+`--record`, gave **SIGNOFF PASS** on release 1.0 (28 passed) and release 1.1 (29 passed)
+and **SIGNOFF OPEN** on the grade (25 passed; open: bench, coverage, mutants, gatesim),
+with the own checks and the view checks passing on all three. Its first step, the
+release digests, failed on the dates inside the two GDS files, so `make` exited 2; the
+digests now zero those dates, and all fourteen of R3's files match them (record R3).
+
+Release 1.1 is the current release at 1.40 GHz. It adds register 6, `CONTROL`, whose bit 0
 (`CACHE_OFF`) makes every metadata lookup miss, so that bring-up can tell a stale
 record from a datapath fault. It is made as an ECO on the routed database of release
 1.0: 21 cells added at the registers that change, no placed cell moved, 42 nets
@@ -98,6 +115,38 @@ Release 1.1, the ECO on release 1.0's routed database, against its own targets:
 | mutants, coverage on the patched RTL | at least 1.0's | 96.7% and 100%, 99.8% and 99.5% | E1 |
 | scan shift through every chain | passes | 16 chains, 27,509 flops (the new register in chain 7) | E1, own check |
 
+Release 1.2, the 1.60 GHz grade, against its own limits (`signoff/dsplane_fast.limits.toml`):
+
+<img src="runs/layout_fast.png" alt="the 1.60 GHz grade's floorplan, the same macros and outline as release 1.0, cells grey, wires left out" width="150">
+
+The grade's release layout (run T2, wires left out) keeps release 1.0's floorplan and
+macros. Figures are sign-off's in run R3 on that layout unless a row names another run.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +21.2 ps, TNS 0; +111.7 ps at TT, +158.6 ps at FF | R3 |
+| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +17.8 ps at SS, +11.2 ps at TT, +4.6 ps at FF, TNS 0 | R3 |
+| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +435.2 ps at SS, hold +4.6 ps at FF; the register port +1,430.7 ps in, +1,247.1 ps out | R3 |
+| west ports, 250 ps outside (40%) | at least 0 | +25.8 ps in (`pl_out_ready`), +61.7 ps out | R3 |
+| crossings and asynchronous inputs | one core period, 625 ps | +428.3 ps on the crossings, +124.4 ps on the resets | R3 |
+| worst path by budget group | at least 0 | register to register +21.2, macro output +323.9, to macro input +28.5 ps | R3, `scripts/path_groups.py` |
+| port registers against their mean clock | within 30 ps (sign-off: 31.25) | 12.1 ps at SS | T2, own check |
+| clock skew with derate past the common point | derived budget 51.5 ps at SS, 34.5 ps at FF | 39.6 and 41.6 ps at SS, 26.8 and 26.9 ps at FF | T2, own check |
+| macro clock offset | 25 to 55 ps early at SS, 10 to 35 at FF | 40.6 ps at SS, 24.6 ps at FF | T2, own check |
+| outline, pins, pin order | release 1.0's | equal (frozen check: ports, pin shapes, pin order, outline) | R3 |
+| static IR drop per rail, macro powers scaled by 1.60/1.40 | at most 3% | VDD 1.11%, VSS 2.14% (estimate; 3.11% of VDD before the straps moved, F2) | R3 |
+| instances outside the approved list, every stage | 0 | 0 (synthesis, placement, tree, hold, route, fill, final) | T2, `check_cells.py` |
+| SLVT share | at most 32% | 7.8% synthesized, 11.4% final | T2 |
+| threshold-voltage mix, final | plan: LVT base, SLVT where needed, RVT where slack allows | 64,485 RVT, 8,317 LVT, 9,372 SLVT of 82,174 logic instances | T2 |
+| logic instances and hold buffers | about 78,000 | 76,587 at placement, 82,174 final; 2,726 hold buffers | T2 |
+| LANES, tile rates, split latency | 16; 4, 4 and 8 cycles; at most 10 | 16; 4.0, 4.0 and 7.23 cycles (4.0, 4.0 and 7.18 with `CACHE_OFF`); 8 | R3 bench |
+| bench, coverage, mutants, gate simulation | pass | **open**: the directed run fails on the bench's own register-write check (15 of 16 runs pass); coverage and mutants are not measured, gate simulation 22 of 24 | R3, `tb/pending` |
+| equivalence of the final netlist with release 1.1's RTL | proven | equivalent (sign-off's check, and the project's own proof, 22 s) | R3, T2 |
+| scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | T2, own checks |
+| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on 68 of 338 windows; clean (metal traced to the cells' pins) | T2, R3 |
+| hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | T2, view checks |
+| power, workload at TT | none | 236.5 mW (estimate, release 1.0: 207 mW) | T2 |
+
 ## Building and testing
 
 The test command, which CI runs on every landing, is
@@ -115,7 +164,7 @@ scan shift, and its equivalence proof, after the same proof has failed on releas
 1.0's netlist. Beside all of that, in a make of its own on 6 threads, it runs release
 1.2: the 1.60 GHz grade's flow through detailed routing with its gates, its early
 sign-off run, its pin order against release 1.0's, and the proof of its final netlist
-against release 1.1's RTL. It took @CI_TIME@. Other targets:
+against release 1.1's RTL. It took 24 minutes on a clean clone of bfb5470 (run CI3, beside a sign-off run). Other targets:
 
 | target | what it does |
 |---|---|
@@ -175,21 +224,35 @@ the GDS merge, ImageMagick for the README's picture, Verilator, Python 3, and `r
 
 ## Open items
 
-With a row in `signoff/pending`:
+With a row in `tb/pending`, the one list of open items, which the locked bench keeps:
 
+- **The grade's directed run** (`dsplane_fast:bench`, `coverage`, `mutants`, `gatesim`):
+  at 625 ps the locked bench's directed run fails its own check of a `FLUSH` write. Two
+  split commands are accepted in the cycles between `reg_req` rising and the core
+  seeing the synchronized request, and the core holds `pk_cmd` from the next cycle, as
+  the interface specifies. No later command is offered, so the bench sees commands
+  taken during the write with none held. The run passes at 714 and 600 ps and fails
+  at 650 and 700 ps, on release 1.0's RTL too. Coverage and mutants, which need every
+  run to pass, are not measured for the grade; release 1.1's, on the same RTL at
+  714 ps, are. The grade is not signed off while these rows stand (record T2).
+- **The grade's placement** (`flow_setup_fast_place`): 4.4 ps short by ideal clocks
+  before the tree, met behind it.
 - **8 lanes** (`lanes8_split_latency`): at LANES = 8 the split latency reaches 11
   cycles in the interface's worst case, one over the 10-cycle limit. The built size is
   16 lanes, which gives 10 there and 8 on the bench.
 
 Also open, without a row:
 
-- **Release 1.1 checks left out:** the DRC deck's drawn windows in E1 and eight more
-  draws (D9 to D16) covered 6 of the 7 windows that hold the ECO's cells, 20 of its 21
-  cells, with no judged marker; one window was never drawn (the routing checks cover
-  the whole die). `make sim`
-  and the four-state simulator runs list only release 1.0's bench runs; the four new
-  runs run in the sign-off command's bench, mutants, coverage and gate simulation
-  (record E1).
+- **The grade's hold at FF** is +4.6 ps at sign-off, under the 4 to 6 ps by which flat
+  timing across a partition can read worse than the block alone. Hold repair keeps
+  5 ps in the flow, and sign-off reads the fast corner 0.4 ps below that.
+- **The grade's macro inputs** keep +28.5 ps at SS on the macros' typical-only views.
+  If the macros slowed from typical to SS as the kit's cells do, that would be -1 to
+  +10 ps (design review, row 44).
+- **DRC markers at the macros' west edges:** the deck's own reports of D17's windows
+  hold 250 `M4.S.2` and `M4.S.3` markers 24 or 48 nm inside the west edges of four
+  macros, which the sign-off check neither lists nor judges (record D17). They were not
+  investigated.
 
 - **One mutant survivor**, the core reset of the compactor's `sum_valid` (mutants
   96.7% of all, 100% of control, R1). It differs only in the first cycle of a reset,
@@ -202,8 +265,8 @@ Also open, without a row:
 - **Port-input hold buffers:** hold repair adds 2,666 buffers at port inputs and other
   D pins, whose minimum input delay is 0 against the registers' mean clock (record C1).
 - **IR share:** the static drop is 2.30% of VDD (1.37% of VSS) against 3% per rail
-  since the tree went to SLVT, which leaves the partition 0.7 points (integration
-  notes).
+  since the tree went to SLVT, which leaves the partition 0.7 points. The grade drops
+  1.11% of VDD and 2.14% of VSS and leaves 0.86 (integration notes).
 - **Skew above the first allocation:** the clock skew meets the derived budget but not
   the 30 ps first allocated (43.8 and 48.3 ps at SS). Sign-off timing carries each
   path's real skew and passes.
@@ -221,6 +284,7 @@ relies on them.
 | 1.0 | 4cdd1ec | fdbd1ce | S8 (`--record`), S9 (`--release`) | S8: SIGNOFF PASS. S9: SIGNOFF FAIL on `record` alone, against the record of the earlier tree (S6) |
 | 1.0.1 | d1678aa | 8f6ea4e | R1 (`--release`), S10, D1 to D8 | R1: SIGNOFF PASS under the release bars, own and view checks pass |
 | 1.1 | 1162168 | 0cac42a | E1 (`--record`), R2 (`--release`) | R2: SIGNOFF PASS under the release bars on both configurations, own and view checks pass on both |
+| 1.2 | 7b09d21 | the commit that holds record R3 | T2, R3 (`--record`) | R3: SIGNOFF OPEN on the grade (bench fault, `tb/pending`), SIGNOFF PASS on 1.0 and 1.1, own and view checks pass on all three |
 
 Release 1.0.1 changes no RTL, constraint or layout script. It derives the skew budget
 from the planned tree (own clock check), doubles the sign-off command's time-outs for
@@ -231,6 +295,13 @@ Release 1.1 adds `CONTROL.CACHE_OFF` as an ECO on release 1.0's routed database
 (`flow/eco.tcl`, `mk/eco.mk`, the patches in `eco/`), with its own sign-off
 configuration, `signoff/dsplane_eco.toml`, which freezes release 1.0's ports, pins,
 outline and placement (record E1).
+
+Release 1.2 is the 1.60 GHz grade (`mk/fast.mk`, `signoff/dsplane_fast.toml`, records
+T1 and T2). Its constraints are release 1.0's, with the period from `CORE_PERIOD`, and
+its flow is release 1.0's scripts with the grade's settings, which leave releases 1.0
+and 1.1 byte for byte as they were (`runs/release_digests.sha256`, checked by
+`make signoff`). Commit 7b09d21 builds its layout. Later commits change the digest
+check, which failed in R3 on the dates inside each GDS, and documents and records.
 
 A release contains:
 
