@@ -284,7 +284,7 @@ relies on them.
 | 1.0 | 4cdd1ec | fdbd1ce | S8 (`--record`), S9 (`--release`) | S8: SIGNOFF PASS. S9: SIGNOFF FAIL on `record` alone, against the record of the earlier tree (S6) |
 | 1.0.1 | d1678aa | 8f6ea4e | R1 (`--release`), S10, D1 to D8 | R1: SIGNOFF PASS under the release bars, own and view checks pass |
 | 1.1 | 1162168 | 0cac42a | E1 (`--record`), R2 (`--release`) | R2: SIGNOFF PASS under the release bars on both configurations, own and view checks pass on both |
-| 1.2 | 7b09d21 | the commit that holds record R3 | T2, R3 (`--record`) | R3: SIGNOFF OPEN on the grade (bench fault, `tb/pending`), SIGNOFF PASS on 1.0 and 1.1, own and view checks pass on all three |
+| 1.2 | 7b09d21 | 58daf44 | T2, R3 (`--record`) | R3: SIGNOFF OPEN on the grade (bench fault, `tb/pending`), SIGNOFF PASS on 1.0 and 1.1, own and view checks pass on all three |
 
 Release 1.0.1 changes no RTL, constraint or layout script. It derives the skew budget
 from the planned tree (own clock check), doubles the sign-off command's time-outs for
