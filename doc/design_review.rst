@@ -522,7 +522,10 @@ figures of the plan, and none that makes a limit fail.
      - minor
      - No limit fails. The margin is stated as resting on the estimate, and the
        integration notes list it. The design is not changed for it.
-     - Not covered by a run: the kit has no SS view of the macros.
+     - Own estimate check (``make fast-macro-estimate``, run M1), with the macro views
+       scaled to SS like the kit's flop: the stencil table's address at -5.4 ps (-2.3
+       with sign-off's parasitics), so the check fails on the grade. Releases 1.0 and
+       1.1 keep +10.4 ps. The kit still has no SS view of the macros.
    * - 45
      - The path table left out the row at the worst mean offset that the window allows.
        There the macro inputs have 330 ps, not 344, and release 1.0's worst macro input

@@ -57,7 +57,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) SYNTH_DIR=$(F
 	VIEW_FLOW_DIR=$(FAST_FLOW_DIR) VIEW_PERIOD=$(FAST_PERIOD_PS)
 
 .PHONY: fast fast-prepare fast-synth fast-place fast-final fast-gds fast-picture fast-gates fast-early \
-	fast-pin-order fast-equiv fast-own-checks fast-views fast-check-views fast-function fast-signoff
+	fast-pin-order fast-equiv fast-own-checks fast-macro-estimate fast-views fast-check-views fast-function fast-signoff
 
 fast: fast-final fast-gds
 
@@ -153,6 +153,9 @@ fast-own-checks: fast-final fast-synth
 	$(FAST_MAKE) own-checks OWN_FLOW_DIR=$(FAST_FLOW_DIR) OWN_DIR=$(FAST_OWN_DIR) \
 		RESET_NETLIST=$(FAST_SYNTH_DIR)/$(SYNTH_TOP).v CLOCK_SKEW_BUDGETS="$(FAST_SKEW_BUDGETS)" \
 		CLOCK_MACRO_WINDOWS="$(FAST_MACRO_MEAN_WINDOWS)"
+
+fast-macro-estimate: fast-final
+	$(FAST_MAKE) own-macro-estimate OWN_FLOW_DIR=$(FAST_FLOW_DIR) OWN_DIR=$(FAST_OWN_DIR)
 
 # Hand-off views and their checks
 # 'make views' builds the grade's views beside release 1.0's and 1.1's. The

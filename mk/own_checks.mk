@@ -130,3 +130,36 @@ $(CLOCK_DIR)/clock_%.rpt: FORCE
 
 test-own-checks:
 	python3 tests/test_own_checks.py
+
+# Macro paths under estimated corner views
+# The kit has only typical macro views, which sign-off derates by 10%. This
+# estimate scales them to SS and FF like the kit's own flop, and times the
+# macro paths of the final layout with both. Only the scaled views with the
+# cells' 5% derate are judged. The figures are estimates.
+ESTIMATE_DIR ?= $(OWN_DIR)/macro_estimate
+ESTIMATE_CORNERS := ss ff
+ESTIMATE_REPORTS := $(foreach corner,$(ESTIMATE_CORNERS),$(foreach view,typical estimate,$(ESTIMATE_DIR)/$(corner)_$(view).txt))
+
+.PHONY: own-macro-estimate
+own-macro-estimate: $(ESTIMATE_REPORTS)
+	python3 scripts/macro_estimate.py check $(addprefix --report ,$(ESTIMATE_REPORTS)) \
+		--out $(ESTIMATE_DIR)/summary.txt
+
+$(ESTIMATE_DIR)/views_%/ratios.txt: scripts/macro_estimate.py $(MACRO_LIBS)
+	python3 scripts/macro_estimate.py views --kit-dir $(ASAP7_LIB_DIR) --corner $* \
+		--out $(dir $@) $(MACRO_LIBS)
+
+$(ESTIMATE_DIR)/%.txt: FORCE $(foreach corner,$(ESTIMATE_CORNERS),$(ESTIMATE_DIR)/views_$(corner)/ratios.txt)
+	@test -f $(OWN_FLOW_DIR)/6_final.odb && test -f $(OWN_FLOW_DIR)/6_final.spef || \
+		{ echo "no final database and parasitics in $(OWN_FLOW_DIR)"; exit 1; }
+	@mkdir -p $(ESTIMATE_DIR)
+	@rm -f $@
+	@corner=$(word 1,$(subst _, ,$*)); view=$(word 2,$(subst _, ,$*)); \
+	echo "macro paths $$corner $$view"; start=$$(date +%s); \
+	FLOW_DIR=$(OWN_FLOW_DIR) THREADS=$(OWN_THREADS) MACRO_LIBS="$(MACRO_LIBS)" DESIGN_SDC=$(FLOW_SDC) \
+		ESTIMATE_CORNER=$$corner ESTIMATE_VIEW=$$view ESTIMATE_REPORT=$@ \
+		ESTIMATE_MACRO_LIBS="$$(if [ $$view = typical ]; then echo $(MACRO_LIBS); \
+			else for lib in $(notdir $(MACRO_LIBS)); do echo $(ESTIMATE_DIR)/views_$$corner/$$lib; done; fi)" \
+		$(GRADE_ENV) $(call pnr_run,flow/macro_estimate.tcl,$(ESTIMATE_DIR)/$*.log); \
+	status=$$?; $(call own_time,$(ESTIMATE_DIR)/$*.log); \
+	if [ $$status -ne 0 ]; then tail -n 20 $(ESTIMATE_DIR)/$*.log; exit 1; fi
