@@ -432,10 +432,15 @@ Known limits
   covered so far and their markers are in the DRC record (run D1).
 - At 8 lanes the split latency can reach 11 cycles. The block is built at 16.
 - The 1.60 GHz grade's macro inputs keep +28.5 ps of setup at SS on the macros'
-  typical-only views with a 10% derate (run R3). The kit's own cells slow by 35 to 48%
-  from typical to SS, and if the macros slowed alike that margin would be -1 to +10 ps
-  (design review, row 44). It is the thinnest margin of the grade that rests on an
-  estimate.
+  typical-only views with a 10% derate (run R3). With the macro views scaled to SS
+  like the kit's own flop (clock to output 1.55 and setup 1.57 times typical), the
+  stencil table's address would be -5.4 ps by our own timing session and about +1 ps
+  by sign-off's, so it is about even (run M1). Releases 1.0 and 1.1 keep +10 to
+  +23 ps there. It is the thinnest margin of the grade, and it rests on an estimate.
+- The macros' LEF abstracts put their signal pins 24 nm from their M4 supply pins
+  at the west edge, under the 40 nm that M4 spacing asks. The deck finds these gaps
+  in every window that reaches a macro's west edge, and the sign-off check does not
+  list them (run D18). The routing adds none.
 
 Sign-off status
 ---------------

@@ -363,3 +363,23 @@ estimates.
      - 0 router violations
      - as T2
      - `r3_release_1_2.rst <r3_release_1_2.rst>`__
+   * - D18
+     - as E1
+     - D17's window reports read by ``scripts/drc_marker_sources.py``: the 284 unlisted ``M4.S.2`` and ``M4.S.3`` markers all come from the macros' LEF pins, none from the routing
+     - as E1
+     - 0
+     - as E1
+     - 0
+     - no new marker
+     - as E1
+     - `d18_macro_edge_markers.rst <d18_macro_edge_markers.rst>`__
+   * - M1
+     - releases 1.0, 1.1 (final databases as R3) and 1.2 (T2)
+     - ``make own-macro-estimate`` and ``make fast-macro-estimate``: macro paths with the macro views scaled to SS and FF like the kit's flop; pass on 1.0 and 1.1, fail on 1.2
+     - into the macros +10.4 (1.0, 1.1), -5.4 (1.2), estimates
+     - not measured
+     - into the macros at FF +31.2 (1.0), +29.6 (1.2), estimates
+     - not measured
+     - not run
+     - as R3
+     - `m1_macro_estimate.rst <m1_macro_estimate.rst>`__

@@ -182,6 +182,7 @@ against release 1.1's RTL. It took 24 minutes on a clean clone of bfb5470 (run C
 | `make fast-gates`, `make fast-own-checks`, `make fast-equiv` | the grade's flow gates, cell list and floorplan targets; its own checks at its skew budget; its final netlist proven equal to release 1.1's RTL |
 | `make fast-views`, `make fast-check-views`, `make fast-signoff` | the grade's hand-off views and their checks, and its whole sign-off |
 | `make own-checks` | scan shift, control outputs after reset, clock skew, insertion delay and the macro clock offset |
+| `make own-macro-estimate`, `make fast-macro-estimate` | the macro paths of release 1.0 and of the grade with the macro views scaled to SS and FF like the kit's flop (an estimate, outside CI and `make signoff`; fails on the grade, run M1) |
 | `make floorplan-picture` | the README's picture of the final layout without wires |
 | `make model` | the Murphi model checks of the metadata protocol (outside CI) |
 | `make unit`, `make unit-leaf` | unit testbenches of the datapath and the leaf modules |
@@ -243,16 +244,21 @@ With a row in `tb/pending`, the one list of open items, which the locked bench k
 
 Also open, without a row:
 
-- **The grade's hold at FF** is +4.6 ps at sign-off, under the 4 to 6 ps by which flat
-  timing across a partition can read worse than the block alone. Hold repair keeps
-  5 ps in the flow, and sign-off reads the fast corner 0.4 ps below that.
+- **The grade's hold at FF** is +4.6 ps at sign-off, on the register port's input
+  `reg_wdata[28]`, where the port's minimum input delay of 0 sets it. Inside the block
+  the worst hold is +7.2 ps (a scan hop in `u_merge_ctrl`), above the 4 to 6 ps by
+  which flat timing across a partition can read worse than the block alone (R3).
 - **The grade's macro inputs** keep +28.5 ps at SS on the macros' typical-only views.
-  If the macros slowed from typical to SS as the kit's cells do, that would be -1 to
-  +10 ps (design review, row 44).
+  With the macro views scaled to SS like the kit's flop, the own estimate check reads
+  -5.4 ps at the stencil table's address, and -2.3 ps with sign-off's parasitics, so
+  `make fast-macro-estimate` fails (run M1). Releases 1.0 and 1.1 keep +10.4 ps there
+  and pass. The cure, the estimated views at the grade flow's slow corner, was not
+  built.
 - **DRC markers at the macros' west edges:** the deck's own reports of D17's windows
-  hold 250 `M4.S.2` and `M4.S.3` markers 24 or 48 nm inside the west edges of four
-  macros, which the sign-off check neither lists nor judges (record D17). They were not
-  investigated.
+  hold 284 `M4.S.2` and `M4.S.3` markers that the sign-off check does not list. All of
+  them lie between the macros' own LEF pins (signal pins end 24 nm from the edge,
+  supply pins start at 48 nm), none comes from the routing, and no router setting
+  removes them (run D18). Why the check leaves them out is not known.
 
 - **One mutant survivor**, the core reset of the compactor's `sum_valid` (mutants
   96.7% of all, 100% of control, R1). It differs only in the first cycle of a reset,
