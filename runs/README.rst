@@ -383,3 +383,13 @@ estimates.
      - not run
      - as R3
      - `m1_macro_estimate.rst <m1_macro_estimate.rst>`__
+   * - CI4
+     - commit 78f1026
+     - ``.ci/run`` on a clean clone with an empty HOME: pass, 32 minutes, the macro estimate's test among the script tests
+     - as T2
+     - 0
+     - as T2
+     - 0
+     - 0 router violations
+     - as T2
+     - `m1_macro_estimate.rst <m1_macro_estimate.rst>`__
