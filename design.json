@@ -71,6 +71,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=directed +seed=1",
+      "+test=directed +seed=1 +reg_phase_ns=1.657",
       "+test=exceptions +seed=1",
       "+test=backpressure +seed=1",
       "+test=walks +seed=1",

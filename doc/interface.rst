@@ -589,6 +589,16 @@ held off by ``pk_out_ready`` or ``pl_out_ready`` at 0. With no back-pressure and
 32-cycle read delay, a write issued during sustained traffic in both directions is
 acknowledged within 2,000 ``clk`` cycles.
 
+The hold starts a fixed number of ``clk`` edges after the ``reg_clk`` edge at which the
+block takes the request (``reg_req`` sampled 1 with ``reg_ack`` at 0). The request
+passes the two flops of a synchronizer at the first two ``clk`` edges after it, the core
+takes it at the third and sets its hold flop at the fourth, and the registered
+``pk_cmd_ready`` falls at the fifth. A command can therefore still be accepted at edges
+1 to 5, and none is accepted from the sixth edge until the write is applied. A ``clk``
+edge at the same time as the ``reg_clk`` edge counts as edge 0. In silicon a metastable
+first stage can delay the hold by one more edge, so a client must not rely on the edge
+at which the hold starts.
+
 Resets
 ------
 

@@ -1,10 +1,17 @@
-Release 1.1 design description: the four new bench runs.
+Release 1.1 design description: the four new bench runs. The directed run at the second
+reg_clk phase gives way to them, since a bench has twelve runs at most.
 
 diff --git a/design.json b/design.json
-index 62c45ae..dbefa8e 100644
+index 7e74edc..dbefa8e 100644
 --- a/design.json
 +++ b/design.json
-@@ -76,7 +76,11 @@
+@@ -71,13 +71,16 @@
+     "plusargs": [
+       "+test=workload +seed=1",
+       "+test=directed +seed=1",
+-      "+test=directed +seed=1 +reg_phase_ns=1.657",
+       "+test=exceptions +seed=1",
+       "+test=backpressure +seed=1",
        "+test=walks +seed=1",
        "+test=reset_core +seed=1",
        "+test=reset_reg +seed=1",

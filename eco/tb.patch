@@ -1,10 +1,10 @@
 Release 1.1 testbench: CONTROL and the forced miss in the scoreboard, the L2 ordering check and four new runs.
 
 diff --git a/tb/README.rst b/tb/README.rst
-index 9cf44fc..4eef671 100644
+index 3866043..105bf78 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -48,7 +48,13 @@ the specification (bit ``i`` is ``T[i] ^ T[15-i]``). For each command it predict
+@@ -52,7 +52,13 @@ the specification (bit ``i`` is ``T[i] ^ T[15-i]``). For each command it predict
  plane commands, in the order the specification fixes for one cache line: the victim's
  ``META_WRITE``, the ``META_READ``, then the tile's reads or writes. Every plane command
  that the block issues must be the next one expected for its line. Split writes must
@@ -19,7 +19,7 @@ index 9cf44fc..4eef671 100644
  
  - the address of every plane command and the record of every ``META_WRITE``;
  - each depth line, with all 64 byte enables, and each stencil line on its enabled bytes,
-@@ -60,9 +66,16 @@ also come in split order and merge reads in merge order. The bench then checks:
+@@ -64,9 +70,16 @@ also come in split order and merge reads in merge order. The bench then checks:
    accepted, a merge once its last ``pk_out`` beat is;
  - that every output changes only at an edge of its own clock, also when a reset pin
    falls or rises between edges (except in scan mode, where the resets follow their pins);
@@ -33,10 +33,10 @@ index 9cf44fc..4eef671 100644
 +number of ``META_READ`` and ``META_WRITE`` commands that a sequence costs, and it can
 +keep the metadata commands in order for a test to compare.
 +
- The model cannot see when a register write is applied. The write holds ``pk_cmd`` off
- from its start until it is applied, so the bench takes the longest stretch of cycles in
- which ``pk_cmd_valid`` is 1 and ``pk_cmd_ready`` is 0 during the write as its hold. The
-@@ -143,6 +156,32 @@ Runs
+ The model cannot see when a register write is applied, so it places each write among
+ the commands by the write's hold edge. The bench notes the ``reg_clk`` edge at which
+ ``reg_req`` is 1 and ``reg_ack`` is 0, where the block takes the request, and counts
+@@ -154,6 +167,32 @@ Runs
       - both resets together, falling a third of a ``clk`` period after an edge while
         ``pl_cmd`` is held and ``reg_ack`` is high, and in the places of ``reset_core``
         and ``reset_reg``
@@ -69,7 +69,7 @@ index 9cf44fc..4eef671 100644
  
  Every run starts with both resets at their minimum lengths (32 ``clk`` cycles and
  four ``reg_clk`` cycles), and every later reset has the same length. After a core reset
-@@ -195,6 +234,31 @@ Every tile of a walk must miss in the model, and every split after the first 256
+@@ -206,6 +245,31 @@ Every tile of a walk must miss in the model, and every split after the first 256
  each of the first 256 merges must evict a dirty victim. The run fails if a rate is more
  than 2% above ``64/LANES``.
  
@@ -114,7 +114,7 @@ index fd4be2c..cfa43a6 100644
          void'(env.l2.record_due.pop_front());
        end
 diff --git a/tb/dsplane_scoreboard_pkg.sv b/tb/dsplane_scoreboard_pkg.sv
-index 8bdf4dc..cb93323 100644
+index 2d88965..38ec523 100644
 --- a/tb/dsplane_scoreboard_pkg.sv
 +++ b/tb/dsplane_scoreboard_pkg.sv
 @@ -14,6 +14,7 @@ package dsplane_scoreboard_pkg;
@@ -125,7 +125,7 @@ index 8bdf4dc..cb93323 100644
      longint fourth_beat = -1;
      longint first_line = -1;
      longint depth_write_accepted = -1;
-@@ -73,6 +74,7 @@ package dsplane_scoreboard_pkg;
+@@ -84,6 +85,7 @@ package dsplane_scoreboard_pkg;
      bit [31:0] depth_base;
      bit [31:0] stencil_base;
      bit [31:0] meta_base;
@@ -133,7 +133,7 @@ index 8bdf4dc..cb93323 100644
      bit cache_valid[256];
      bit cache_dirty[256];
      bit [15:0] cache_tag[256];
-@@ -101,12 +103,22 @@ package dsplane_scoreboard_pkg;
+@@ -108,12 +110,22 @@ package dsplane_scoreboard_pkg;
      int index_pending;
      observed_command observed[$];
      longint plane_commands;
@@ -156,7 +156,7 @@ index 8bdf4dc..cb93323 100644
      function new(line_memory l2_memory);
        memory = l2_memory;
      endfunction
-@@ -185,11 +197,40 @@ package dsplane_scoreboard_pkg;
+@@ -209,11 +221,40 @@ package dsplane_scoreboard_pkg;
        command.record = record;
        command.accepted = cycle;
        observed.push_back(command);
@@ -197,7 +197,7 @@ index 8bdf4dc..cb93323 100644
      function void note_write_data(observed_command command);
        command.data_done = 1'b1;
        writes_without_data--;
-@@ -266,7 +307,7 @@ package dsplane_scoreboard_pkg;
+@@ -303,7 +344,7 @@ package dsplane_scoreboard_pkg;
      endfunction
  
      function void apply_register(register_event write);
@@ -206,7 +206,7 @@ index 8bdf4dc..cb93323 100644
          for (int i = 0; i < 256; i++)
            if (cache_valid[i] && cache_dirty[i])
              write_back(i, null);
-@@ -278,6 +319,7 @@ package dsplane_scoreboard_pkg;
+@@ -315,6 +356,7 @@ package dsplane_scoreboard_pkg;
          REG_DEPTH_BASE: depth_base = write.data;
          REG_STENCIL_BASE: stencil_base = write.data;
          REG_META_BASE: meta_base = write.data;
@@ -214,7 +214,7 @@ index 8bdf4dc..cb93323 100644
          default: ;
        endcase
      endfunction
-@@ -288,8 +330,9 @@ package dsplane_scoreboard_pkg;
+@@ -325,8 +367,9 @@ package dsplane_scoreboard_pkg;
        meta_t meta;
        plane_event event_expected;
  
@@ -226,7 +226,7 @@ index 8bdf4dc..cb93323 100644
        if (!command.hit) begin
          command.dirty_victim = cache_valid[index] && cache_dirty[index];
          if (command.dirty_victim)
-@@ -613,6 +656,11 @@ package dsplane_scoreboard_pkg;
+@@ -656,6 +699,11 @@ package dsplane_scoreboard_pkg;
        depth_base = '0;
        stencil_base = '0;
        meta_base = '0;
@@ -238,7 +238,7 @@ index 8bdf4dc..cb93323 100644
  
        // Dirty records are lost and the L2 slice keeps what it holds, so a later merge of
        // a tile split since the last flush decodes its new planes with its stale record.
-@@ -623,11 +671,14 @@ package dsplane_scoreboard_pkg;
+@@ -666,11 +714,14 @@ package dsplane_scoreboard_pkg;
  
      // Software writes a record straight into the L2 slice.
      function void software_write_record(command_address_t granule, record_t record);
@@ -266,10 +266,10 @@ index cf74a5c..7cb4e6a 100644
    localparam int READ_DELAY = 32;
  
 diff --git a/tb/dsplane_tests_pkg.sv b/tb/dsplane_tests_pkg.sv
-index d24d12c..9843cdc 100644
+index 2a88dd7..f095e39 100644
 --- a/tb/dsplane_tests_pkg.sv
 +++ b/tb/dsplane_tests_pkg.sv
-@@ -47,6 +47,7 @@ package dsplane_tests_pkg;
+@@ -51,6 +51,7 @@ package dsplane_tests_pkg;
      line_t words[0:511];
      surface_t surface = SURFACE_MAIN;
      int reset_round = 0;
@@ -277,7 +277,7 @@ index d24d12c..9843cdc 100644
      string test_name = "workload";
      int lanes = 16;
      int seed = 1;
-@@ -355,6 +356,30 @@ package dsplane_tests_pkg;
+@@ -389,6 +390,30 @@ package dsplane_tests_pkg;
        return (a > b) ? a : b;
      endfunction
  
@@ -308,7 +308,7 @@ index d24d12c..9843cdc 100644
      //----------------------------------------------------------------------------------------
      // workload
  
-@@ -406,28 +431,8 @@ package dsplane_tests_pkg;
+@@ -440,28 +465,8 @@ package dsplane_tests_pkg;
                            tile_rate(first + 1, 2, 64, TILES - 64, "mixed merges"));
        expect_misses(first, 1, 0, 2 * TILES - 1, "mixed stream");
  
@@ -338,7 +338,7 @@ index d24d12c..9843cdc 100644
  
        $display("FIGURE lanes %0d", lanes);
        $display("FIGURE split_tile_cycles %0.3f", split_rate);
-@@ -778,7 +783,11 @@ package dsplane_tests_pkg;
+@@ -812,7 +817,11 @@ package dsplane_tests_pkg;
        reg_write(REG_FORMAT, 32'hFFFF_FFFE);
        expect_register(REG_FORMAT, 32'h0000_0000, "FORMAT upper bits");
        expect_register(REG_FLUSH, 32'h0, "FLUSH read");
@@ -351,7 +351,7 @@ index d24d12c..9843cdc 100644
          reg_write(4'(address), 32'hA5A5_0000 | 32'(address));
          expect_register(4'(address), 32'h0, "unused address");
        end
-@@ -794,9 +803,11 @@ package dsplane_tests_pkg;
+@@ -828,9 +837,11 @@ package dsplane_tests_pkg;
  
      task automatic scenario_start(string name);
        bit [23:0] tiles[3] = '{TILE_A, TILE_B, TILE_C};
@@ -364,7 +364,7 @@ index d24d12c..9843cdc 100644
  
        // Records start COMPRESSED, with their exception bytes in the L2.
        foreach (tiles[k]) begin
-@@ -1617,6 +1628,560 @@ package dsplane_tests_pkg;
+@@ -1657,6 +1668,560 @@ package dsplane_tests_pkg;
        end
      endtask
  
@@ -925,7 +925,7 @@ index d24d12c..9843cdc 100644
      task automatic run();
        void'($value$plusargs("test=%s", test_name));
        void'($value$plusargs("lanes=%d", lanes));
-@@ -1634,6 +2199,10 @@ package dsplane_tests_pkg;
+@@ -1674,6 +2239,10 @@ package dsplane_tests_pkg;
          "reset_core": run_reset(CORE_RESET);
          "reset_reg": run_reset(REGISTER_RESET);
          "reset_both": run_reset(BOTH_RESETS);

@@ -3,6 +3,7 @@
 #   make sim                 every run at LANES (16 unless given), release 1.0's and then release 1.1's
 #   make sim TEST=directed   one run, on each release whose bench has it
 #   make sim-lanes8          the workload at 8 lanes, and workload_cache_off on release 1.1
+#   make bench-sweep         the directed run over clk periods, clean and with a planted fault
 
 VERILATOR ?= verilator
 TEST ?=
@@ -94,3 +95,39 @@ $(SIM_DIR)/dsplane.sv: $(SIM_TOP_SOURCE)
 
 sim-lanes8:
 	$(MAKE) sim LANES=8 TEST="workload workload_cache_off"
+
+# Directed run over clk periods, on both releases, clean and with the planted fault in
+# the register write's hold, 600 to 760 ps in 5 ps steps (not part of CI)
+SWEEP_JOBS ?= 8
+SWEEP_PERIODS := 600:760:5
+SWEEP_FAULT := tests/faults/register_hold_late.patch
+SWEEP_FAULT_DIR = $(BUILD)/sim/fault_lanes$(LANES)
+SWEEP_DIR = $(BUILD)/sim/sweep
+SWEEP_ERROR := register write [0-9]+: pk_cmd taken
+SWEEP_PLUSARGS := +test=directed +seed=$(SIM_SEED) +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2 \
+	+verilator+quiet
+
+.PHONY: bench-sweep sweep-fault-build
+
+# The fault goes on release 1.0's rtl/, and release 1.1's patches follow it, as in the
+# sign-off's fault runs.
+sweep-fault-build:
+	@for release in 1.0 1.1; do \
+	  src=$(SWEEP_FAULT_DIR)/$$release/src; \
+	  rm -rf $$src; mkdir -p $$src; cp -r rtl tb $$src/; \
+	  patches="$(SWEEP_FAULT)"; \
+	  if [ $$release = 1.1 ]; then patches="$$patches eco/rtl.patch eco/tb.patch"; fi; \
+	  for patch in $$patches; do \
+	    (cd $$src && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$$patch) || exit 1; \
+	  done; \
+	  sed -i "s|^rtl/|$$src/rtl/|" $$src/rtl/files.f; \
+	  $(MAKE) --no-print-directory sim-build SIM_SRC=$$src/ SIM_DIR=$(SWEEP_FAULT_DIR)/$$release || exit 1; \
+	done
+
+bench-sweep: sim-build sim-eco-build sweep-fault-build
+	python3 scripts/bench_sweep.py --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR) --periods $(SWEEP_PERIODS) \
+	  --plusargs "$(SWEEP_PLUSARGS)" \
+	  --column 1.0=$(SIM_DIR)/dsplane_tb:pass \
+	  --column 1.0-fault=$(SWEEP_FAULT_DIR)/1.0/dsplane_tb:'$(SWEEP_ERROR)' \
+	  --column 1.1=$(SIM_ECO_DIR)/dsplane_tb:pass \
+	  --column 1.1-fault=$(SWEEP_FAULT_DIR)/1.1/dsplane_tb:'$(SWEEP_ERROR)'

@@ -393,3 +393,13 @@ estimates.
      - 0 router violations
      - as T2
      - `m1_macro_estimate.rst <m1_macro_estimate.rst>`__
+   * - B2
+     - RTL of releases 1.0 and 1.1
+     - testbench: the register-write check placed by the hold edge, the directed run at 600 to 760 ps, clean and with a planted fault (66 pass, 66 caught)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured
+     - `b2_register_write_check.rst <b2_register_write_check.rst>`__

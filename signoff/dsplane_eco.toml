@@ -96,3 +96,10 @@ reason = "the sixteen scan chains are stitched in the layout; scan_out is 0 in t
 what = "unread_input"
 names = ["pl_rsp_record[74]", "pl_rsp_record[75]", "pl_rsp_record[76]", "pl_rsp_record[77]", "pl_rsp_record[78]", "pl_rsp_record[79]", "pl_rsp_record[89]", "pl_rsp_record[90]", "pl_rsp_record[91]", "pl_rsp_record[92]", "pl_rsp_record[93]", "pl_rsp_record[94]", "pl_rsp_record[95]", "pl_rsp_record[105]", "pl_rsp_record[106]", "pl_rsp_record[107]", "pl_rsp_record[108]", "pl_rsp_record[109]", "pl_rsp_record[110]", "pl_rsp_record[111]", "pl_rsp_record[112]", "pl_rsp_record[113]", "pl_rsp_record[114]", "pl_rsp_record[115]", "pl_rsp_record[116]", "pl_rsp_record[117]", "pl_rsp_record[118]", "pl_rsp_record[119]", "pl_rsp_record[120]", "pl_rsp_record[121]", "pl_rsp_record[122]", "pl_rsp_record[123]", "pl_rsp_record[124]", "pl_rsp_record[125]", "pl_rsp_record[126]", "pl_rsp_record[127]"]
 reason = "reserved bits of the metadata record, which the interface defines as ignored on a fill"
+
+# The core takes one more command after it has seen a register write, at the write's
+# hold edge, which the bench's register-write check catches.
+[[fault]]
+patch = "tests/faults/register_hold_late.patch"
+build = "make eco-src"
+fails = "bench:run/test=directed,seed=1"

@@ -32,6 +32,7 @@ module dsplane_pk_agent (
   always @(posedge clk) begin
     bit cmd_taken;
     bit in_taken;
+    env.board.note_clk_edge(rst_n);
     if (!rst_n) begin
       cmd_valid_q <= 1'b0;
       in_valid_q <= 1'b0;
@@ -40,7 +41,6 @@ module dsplane_pk_agent (
       // transfers at this edge
       cmd_taken = pk_cmd_valid && pk_cmd_ready;
       in_taken = pk_in_valid && pk_in_ready;
-      env.board.note_pk_cmd_offer(pk_cmd_valid, pk_cmd_ready);
       if (cmd_taken) begin
         env.board.note_pk_cmd(pk_cmd_op, pk_cmd_tile);
         void'(env.pk_commands.pop_front());

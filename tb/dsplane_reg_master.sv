@@ -19,6 +19,7 @@ module dsplane_reg_master (
 
   state_t state = IDLE;
   logic req_q = 1'b0;
+  bit after_reset = 1'b0;
 
   assign reg_req = reg_rst_n && req_q;
 
@@ -26,6 +27,8 @@ module dsplane_reg_master (
     if (!reg_rst_n) begin
       req_q <= 1'b0;
       state = IDLE;
+      after_reset = 1'b1;
+      env.board.note_register_port_reset();
     end else begin
       case (state)
         IDLE: begin
@@ -40,8 +43,11 @@ module dsplane_reg_master (
           end
         end
         WAIT_ACK: begin
+          if (reg_req && !reg_ack && env.reg_requests[0].write)
+            env.board.note_register_taken(after_reset);
           if (reg_ack) begin
             req_q <= 1'b0;
+            after_reset = 1'b0;
             env.reg_read_data = reg_rdata;
             if (env.reg_requests[0].write && !env.rst_n)
               env.board.note_register_cleared();

@@ -51,15 +51,26 @@ package dsplane_scoreboard_pkg;
     longint data_cycle = -1;
   endclass
 
-  // A register write, placed among the pk_cmd commands once it is acknowledged
+  // A register write, placed among the pk_cmd commands at its hold edge
   class register_event;
     bit [3:0] address;
     bit [31:0] data;
-    longint requested;
+    realtime taken = -1;
+    int edges_after;
+    int core_edges;
+    longint hold_edge = -1;
+    int position = -1;
+    tile_command first_after;
+    bit unchecked;
     longint acknowledged = -1;
     bit resolved;
-    int position;
   endclass
+
+  // A write taken at a reg_clk edge passes the two synchronizer flops at the first two clk
+  // edges after it. The core steps its state at the third, raises hold_cmds at the next
+  // and pk_cmd_ready falls at the one after, so pk_cmd is held from the sixth edge on.
+  localparam int REQUEST_SYNC_EDGES = 2;
+  localparam int HOLD_EDGES = 3;
 
   class scoreboard;
     longint cycle;
@@ -89,10 +100,6 @@ package dsplane_scoreboard_pkg;
     register_event registers[$];
     register_event drain_checks[$];
     int drain_next;
-    int stall_run;
-    int stall_run_start;
-    int longest_stall;
-    int stall_boundary;
 
     // expected and observed plane traffic
     plane_event split_writes[$];
@@ -142,6 +149,14 @@ package dsplane_scoreboard_pkg;
       command.accepted = cycle;
       history.push_back(command);
       waiting.push_back(command);
+      if (registers.size() > 0 && !registers[$].resolved && registers[$].hold_edge >= 0 &&
+          registers[$].first_after == null) begin
+        register_event write = registers[$];
+        write.first_after = command;
+        if (cycle == write.hold_edge && !write.unchecked)
+          error($sformatf("register write %0d: pk_cmd taken at the write's hold edge, clk edge %0d after the request was taken",
+                          write.address, write.edges_after));
+      end
     endfunction
 
     function void note_pk_in(line_t beat);
@@ -153,23 +168,32 @@ package dsplane_scoreboard_pkg;
       end
     endfunction
 
-    // The longest run of cycles with pk_cmd offered and not taken, during a register
-    // write, is taken as the write's hold; the write applies between the commands before
-    // and after it.
-    function void note_pk_cmd_offer(bit valid, bit ready);
+    // Called at every rising clk edge before the edge's transfers. The commands taken
+    // before the hold edge come before the write, the rest after it. A clk edge at the
+    // time of the reg_clk edge counts as edge 0, since its synchronizer flop takes the old
+    // request. The synchronizer runs on through a core reset, while the core starts its
+    // steps again from the first edge out of reset.
+    function void note_clk_edge(bit core_running);
+      register_event write;
       if (registers.size() == 0 || registers[$].resolved)
         return;
-      if (valid && !ready) begin
-        if (stall_run == 0)
-          stall_run_start = history.size();
-        stall_run++;
-        if (stall_run > longest_stall) begin
-          longest_stall = stall_run;
-          stall_boundary = stall_run_start;
-        end
-      end else begin
-        stall_run = 0;
+      write = registers[$];
+      if (write.taken < 0 || write.hold_edge >= 0)
+        return;
+      if ($realtime > write.taken)
+        write.edges_after++;
+      if (!core_running)
+        write.core_edges = 0;
+      else if (write.edges_after > REQUEST_SYNC_EDGES)
+        write.core_edges++;
+      if (write.core_edges > HOLD_EDGES) begin
+        write.hold_edge = cycle;
+        write.position = history.size();
       end
+    endfunction
+
+    function bit hold_reached();
+      return registers.size() > 0 && !registers[$].resolved && registers[$].hold_edge >= 0;
     endfunction
 
     function void note_pk_out(line_t beat);
@@ -203,11 +227,26 @@ package dsplane_scoreboard_pkg;
       write = new;
       write.address = address;
       write.data = data;
-      write.requested = cycle;
       registers.push_back(write);
-      stall_run = 0;
-      longest_stall = 0;
-      stall_boundary = history.size();
+    endfunction
+
+    // The reg_clk edge at which reg_req is 1 and reg_ack is 0. After a register-port
+    // reset the block takes a request only once its own reset has ended and the core's
+    // busy flag, which the bench cannot see, has fallen. A write raised before the first
+    // acknowledge after such a reset, or cut by one, is therefore placed by the hold edge
+    // counted from here, but its hold is not checked. The reset runs offer no command
+    // during such a write.
+    function void note_register_taken(bit after_port_reset);
+      if (registers.size() == 0 || registers[$].resolved || registers[$].taken >= 0)
+        return;
+      registers[$].taken = $realtime;
+      if (after_port_reset)
+        registers[$].unchecked = 1'b1;
+    endfunction
+
+    function void note_register_port_reset();
+      if (registers.size() > 0 && !registers[$].resolved)
+        registers[$].unchecked = 1'b1;
     endfunction
 
     function void note_register_done();
@@ -219,11 +258,9 @@ package dsplane_scoreboard_pkg;
       write = registers[$];
       write.resolved = 1'b1;
       write.acknowledged = cycle;
-      write.position = (longest_stall > 0) ? stall_boundary : history.size();
+      if (write.position < 0)
+        write.position = history.size();
       drain_checks.push_back(write);
-      if (longest_stall == 0 && history.size() > 0 && history[$].accepted >= write.requested)
-        error($sformatf("register write %0d: commands were taken on pk_cmd during the write and none was held",
-                        write.address));
     endfunction
 
     // An acknowledge that arrives while rst_n is low belongs to a write that the core
@@ -376,7 +413,8 @@ package dsplane_scoreboard_pkg;
           apply_register(registers.pop_front());
         if (waiting.size() == 0)
           break;
-        if (registers.size() > 0 && !registers[0].resolved && waiting[0].accepted >= registers[0].requested)
+        if (registers.size() > 0 && !registers[0].resolved && registers[0].position >= 0 &&
+            waiting[0].number >= registers[0].position)
           break;
         if (waiting[0].op == OP_SPLIT && split_tiles.size() == 0)
           break;
@@ -529,19 +567,22 @@ package dsplane_scoreboard_pkg;
 
     // A register write is acknowledged only once every command before it has finished:
     // a split's last write accepted with all its data, a merge's last pk_out beat taken.
-    // Commands taken during the write are placed only at its acknowledge, so the check
-    // waits for the model to reach them.
+    // The first command taken after the hold edge must also come after all of them.
     function void check_drain();
       while (drain_checks.size() > 0) begin
         register_event write = drain_checks[0];
         while (drain_next < write.position) begin
           tile_command command = history[drain_next];
+          string name = command.op == OP_SPLIT ? "the split" : "the merge";
           if (command.finished < 0)
             return;
-          if (command.finished >= write.acknowledged)
+          if (write.first_after != null && !write.unchecked && command.finished >= write.first_after.accepted)
+            error($sformatf("register write %0d: pk_cmd taken in cycle %0d, after the write's hold edge in cycle %0d, before %s of tile 0x%06h finished in cycle %0d",
+                            write.address, write.first_after.accepted, write.hold_edge, name, command.tile,
+                            command.finished));
+          else if (command.finished >= write.acknowledged)
             error($sformatf("register %0d acknowledged in cycle %0d, before %s of tile 0x%06h finished in cycle %0d",
-                            write.address, write.acknowledged, command.op == OP_SPLIT ? "the split" : "the merge",
-                            command.tile, command.finished));
+                            write.address, write.acknowledged, name, command.tile, command.finished));
           drain_next++;
         end
         void'(drain_checks.pop_front());
@@ -587,10 +628,12 @@ package dsplane_scoreboard_pkg;
         for (int i = 0; i < 256; i++)
           if (cache_valid[i] && cache_dirty[i])
             write_back(i, null);
-        registers[0].requested = cycle;
-        stall_run = 0;
-        longest_stall = 0;
-        stall_boundary = history.size();
+
+        // The core performs the write again after the reset, with a hold edge of its own.
+        registers[0].core_edges = 0;
+        registers[0].hold_edge = -1;
+        registers[0].position = -1;
+        registers[0].first_after = null;
       end
       match_observed(1'b1);
       match_beats(1'b1);

@@ -16,9 +16,15 @@ module dsplane_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // reg_clk runs 1.3 ns behind clk's start, so edges of the two clocks rarely meet.
+  // reg_clk starts +reg_phase_ns after clk (1.3 ns unless given), so that edges of the
+  // two clocks rarely meet.
+  // The run list's 1.657 ns moves each reg_clk edge by half a 714 ps clk period.
+  real reg_phase_ns = 1.3;
+
   initial begin
-    #1.3;
+    if ($value$plusargs("reg_phase_ns=%f", reg_phase_ns))
+      $display("reg_clk phase %0.3f ns", reg_phase_ns);
+    #(reg_phase_ns);
     forever #2.0 reg_clk = ~reg_clk;
   end
 

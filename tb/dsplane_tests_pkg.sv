@@ -42,6 +42,10 @@ package dsplane_tests_pkg;
   localparam bit [23:0] TILE_B = 24'h0002C5;
   localparam bit [23:0] TILE_C = 24'h000106;
 
+  // merged during the directed run's register writes, on line 0x3C, which the directed
+  // tests' own tiles leave alone outside the traffic test
+  localparam bit [23:0] OFFER_TILE = 24'h00003C;
+
   class test_program;
 
     line_t words[0:511];
@@ -51,6 +55,8 @@ package dsplane_tests_pkg;
     int lanes = 16;
     int seed = 1;
     real period_ns = 0.714;
+    bit offer_during_writes = 1'b0;
+    int offered_merges = 0;
 
     // Ending a run
 
@@ -101,10 +107,38 @@ package dsplane_tests_pkg;
     task automatic wait_registers(int limit, string what);
       longint start = env.cycle;
       while (env.reg_requests.size() > 0) begin
+        offer_command();
         @(env.clk_edge);
         if (env.cycle - start > limit)
           fatal($sformatf("%s: register request not acknowledged after %0d cycles", what, limit));
       end
+      take_offered(limit, what);
+    endtask
+
+    // A write's hold shows only if a command is offered at its hold edge. Until then three
+    // commands stay queued, so that pk_cmd_valid stays 1 whether the driver or the test
+    // takes a clk edge first.
+    function automatic void offer_command();
+      if (!offer_during_writes || !write_pending() || env.board.hold_reached())
+        return;
+      while (env.pk_commands.size() < 3) begin
+        merge(OFFER_TILE);
+        offered_merges++;
+      end
+    endfunction
+
+    // The merges still queued at the hold are taken once the write is applied, before the
+    // test counts commands again.
+    task automatic take_offered(int limit, string what);
+      longint start = env.cycle;
+      if (offered_merges == 0)
+        return;
+      while (env.pk_commands.size() > 0) begin
+        @(env.clk_edge);
+        if (env.cycle - start > limit)
+          fatal($sformatf("%s: merges offered during the write not taken after %0d cycles", what, limit));
+      end
+      offered_merges = 0;
     endtask
 
     task automatic reg_write(bit [3:0] address, bit [31:0] data, int limit = 20000);
@@ -699,10 +733,10 @@ package dsplane_tests_pkg;
       surface = SURFACE_WRAP;
       init_records(FIRST, 20);
       program_surface(SURFACE_WRAP);
-      first = env.board.history.size() + 20;
       for (int k = 0; k < 20; k++)
         contents[k] = split(FIRST + 24'(k), random_exceptions());
       reg_write(REG_FLUSH, 32'h0);
+      first = env.board.history.size() + env.pk_commands.size();
       for (int k = 0; k < 20; k++)
         merge(FIRST + 24'(k));
       wait_idle(4000, "wrapped surface");
@@ -939,6 +973,7 @@ package dsplane_tests_pkg;
       localparam bit [23:0] FIRST = 24'h00D100;
       packed_tile_t content;
       int first;
+      int merged;
       $display("directed: FLUSH written while a split's data waits on pl_out");
       program_surface(SURFACE_MAIN);
       init_records(FIRST, 1);
@@ -952,17 +987,22 @@ package dsplane_tests_pkg;
           fatal("split before a FLUSH: writes not accepted");
       end
       env.reg_requests.push_back('{1'b1, REG_FLUSH, 32'h0});
-      cycles(400);
+      repeat (400) begin
+        offer_command();
+        @(env.clk_edge);
+      end
       if (env.reg_requests.size() == 0)
         env.board.error("FLUSH acknowledged while the split's data waited on pl_out");
       env.pl_out_hold = 1'b0;
       wait_registers(4000, "FLUSH after held data");
+      merged = env.board.history.size();
       merge(FIRST);
       wait_idle(4000, "merge after a FLUSH");
-      expect_output(first + 1, content, "merge after a FLUSH with held data");
+      expect_output(merged, content, "merge after a FLUSH with held data");
     endtask
 
     task automatic run_directed();
+      offer_during_writes = 1'b1;
       program_surface(SURFACE_MAIN);
       test_registers();
       test_split_then_merge();
