@@ -520,11 +520,14 @@ figures of the plan, and none that makes a limit fail.
        setup at SS would be 74 to 86 ps, and the grade's +30.0 ps at the macro inputs
        (T1) would be +0.5 to +12 ps, and the release layout's +28.5 ps (T2) -1 to +10.
      - minor
-     - No limit fails. The margin is stated as resting on the estimate, and the
-       integration notes list it. The design is not changed for it.
-     - Own estimate check (``make fast-macro-estimate``, run M1), with the macro views
-       scaled to SS like the kit's flop: the stencil table's address at -5.4 ps (-2.3
-       with sign-off's parasitics), so the check fails on the grade. Releases 1.0 and
+     - No limit fails. The grade's flow times its slow corner with the estimated
+       macro views from layout T3 on, and its macro clock offset is 20 ps instead of
+       40. The margin is stated as resting on the estimate, and the integration notes
+       list it.
+     - Own estimate check (``make fast-macro-estimate``, runs M1 and T3), with the macro
+       views scaled to SS like the kit's flop. T2 read -5.4 ps at the stencil table's
+       address. T3 keeps +15.8 ps into the macros at SS and +29.8 ps hold at FF, and
+       ``make signoff`` runs the check on the grade's release layout. Releases 1.0 and
        1.1 keep +10.4 ps. The kit still has no SS view of the macros.
    * - 45
      - The path table left out the row at the worst mean offset that the window allows.

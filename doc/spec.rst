@@ -1130,28 +1130,28 @@ macro figures.
      - 51.5
      - 51.5
      - 51.5
-   * - Macro clock offset, planned
+   * - Macro clock offset, planned (T3; 40 in T1 and T2)
      - 0
-     - 40 gained
-     - 40 lost
+     - 20 gained
+     - 20 lost
      - 0
      - 0
    * - Left for logic and wire
      - 400
-     - 301
-     - 344
+     - 281
+     - 364
      - 254
      - 197
-   * - At 714 ps (release 1.0)
+   * - At 714 ps (release 1.0, 40 ps offset)
      - 484
      - 385
      - 428
      - 304
      - 247
-   * - At the worst mean offset that the window allows (25 gained, 55 lost)
+   * - At the worst mean offset that the window allows (10 gained, 35 lost)
      - 400
-     - 286
-     - 330
+     - 271
+     - 349
      - 254
      - 197
    * - Worst setup slack at SS, release 1.0 at 714 ps (run B1)
@@ -1220,9 +1220,10 @@ launch, where release 1.0's RVT flops needed about 30. LVT and SLVT on the addre
 in front of the macros therefore cost hold as well. A two-stage branch that met hold by
 11 ps in RVT falls 7 to 12 ps short in LVT or SLVT and takes a hold buffer, and a
 buffer on a pin that the long address path shares costs that path 34 to 44 ps at SS in
-LVT or RVT. The grade keeps the 40 ps offset and its windows, because every
-picosecond taken off it is one that hold repair must add at each short macro input.
-The offset is the first setting to move if these paths stay short after the tree.
+LVT or RVT. T1 and T2 therefore kept the 40 ps offset and its windows. T3 halves it
+(Macro margin below): with the macros' estimated SS views every macro input needs about
+28 ps more, while the outputs keep +190 ps, and hold repair holds the macro inputs at
++17.2 ps at FF with either offset (record T3).
 
 West input, 14 ps short. The worst path is not a register at the pin but the
 ``pl_out_ready`` input into the line FIFO's output mask, since the ready takes part in
@@ -1284,12 +1285,43 @@ layout, T2, differs from T1 only by the moved M5 straps (Power and IR drop below
 its paths moved by up to 15 ps either way, its worst now the write-back sum at
 +21.2 ps.
 
-The macro figures rest on typical-only views with a 10% derate, as the limits set
-them. The kit's own cells slow by 35 to 48% from typical to SS, and a flop's setup by
-up to 72%. If the macros slowed alike, their setup at SS would be 74 to 86 ps instead
-of 55, and the grade's +28.5 ps at the macro inputs (T2) would be -1 to +10 ps. No limit
-fails by that, but it is the thinnest margin that rests on an estimate, and the
-integration notes list it.
+Macro margin
+~~~~~~~~~~~~
+
+The limits time the macros with their typical views and a 10% derate. The kit's own
+cells slow by 35 to 48% from typical to SS, and a flop's setup by up to 72%. Our own
+estimate (record M1) scales the macro views by the kit's DFFHQNx1 from typical to SS:
+clock to output by 1.55, setup by 1.57 and transition by 1.68. At a macro input that
+asks about 28 ps more than the kit's view does. T2 kept +28.5 ps at its worst macro
+input with the kit's views, and -5.4 ps with the estimate.
+
+From T3 on, the grade's flow times its slow corner with the estimated views and its
+fast corner with the kit's, whose hold at the macro inputs is the longer. Repair then
+works every macro input to the estimate, while sign-off keeps judging the kit's views.
+``make signoff`` runs the estimate check (``make fast-macro-estimate``) on the grade's
+release layout. T3 keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro paths of T3, own timing session (ps)
+     - Kit's views, 10% derate
+     - Estimated views, 5% derate
+   * - Into the macros, setup at SS
+     - +44.2
+     - +15.8
+   * - Out of the macros, setup at SS
+     - +307.9
+     - +190.4
+   * - Into the macros, hold at FF
+     - +17.2
+     - +29.8
+   * - Out of the macros, hold at FF
+     - +152.3
+     - +95.4
+
+The estimate is a scaling, not a characterization of the macros, and the integration
+notes list it.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -23,11 +23,16 @@ set hold_margin [grade_setting HOLD_MARGIN 5]
 # Both modes are timed at the slow and the fast corner, so that repairs also
 # see the shift mode's own checks, such as the resets' removal. The functional
 # scenes are named ss and ff, the shift mode's shift_ss and shift_ff. The
-# macros have one typical view, which serves both corners.
+# macros have one typical view, which serves both corners unless a grade
+# gives the slow corner its own.
 set scenes {ss ff shift_ss shift_ff}
 
 proc read_stage_libraries {} {
-  foreach lib [concat $::slow_libs $::fast_libs $::macro_libs] {
+  set libs [concat $::slow_libs $::fast_libs $::macro_libs]
+  if {$::slow_macro_libs ne $::macro_libs} {
+    lappend libs {*}$::slow_macro_libs
+  }
+  foreach lib $libs {
     read_liberty $lib
   }
 }
@@ -35,7 +40,7 @@ proc read_stage_libraries {} {
 proc define_mode_scenes {mode} {
   set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
   set_mode $mode
-  define_scene ${prefix}ss -mode $mode -liberty [concat $::slow_libs $::macro_libs]
+  define_scene ${prefix}ss -mode $mode -liberty [concat $::slow_libs $::slow_macro_libs]
   define_scene ${prefix}ff -mode $mode -liberty [concat $::fast_libs $::macro_libs]
 }
 

@@ -11,8 +11,11 @@ repair_design
 
 # Setup
 # The clocks are still ideal here, so this repair only takes the large misses
-# out of the logic before the tree is built.
-repair_timing -setup -setup_margin $setup_margin
+# out of the logic before the tree is built. Detailed placement then moves
+# cells that the repair left at its own zero, and a grade may keep a margin
+# here for that.
+set place_setup_margin [grade_setting PLACE_SETUP_MARGIN $setup_margin]
+repair_timing -setup -setup_margin $place_setup_margin
 
 # Legal placement
 detailed_placement

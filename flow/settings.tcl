@@ -41,6 +41,9 @@ foreach vt {RVT LVT SLVT} {
     $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set macro_libs $::env(MACRO_LIBS)
+# The macros' kit views are typical. A grade may time its slow corner with
+# slower views of them, so that repair keeps the margin of the macro paths.
+set slow_macro_libs [grade_setting SLOW_MACRO_LIBS $macro_libs]
 
 # floorplan
 set target_utilization 0.58
@@ -72,12 +75,12 @@ set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 
 proc read_libraries {} {
-  foreach lib [concat $::slow_libs $::macro_libs] {
+  foreach lib [concat $::slow_libs $::slow_macro_libs] {
     read_liberty $lib
   }
   foreach macro {fakeregfile_128x64 fakeram7_256x34 fakeram_256x128} {
     if {[llength [get_lib_cells -quiet */$macro]] == 0} {
-      error "no timing view of $macro among $::macro_libs"
+      error "no timing view of $macro among $::slow_macro_libs"
     }
   }
 }

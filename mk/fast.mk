@@ -16,10 +16,19 @@ FAST_PERIOD_PS := 625
 FAST_LEFT_OUT_FLAVOUR := R
 
 # The macros' clock pins arrive early by this much at SS, in the windows
-# given for each corner.
-FAST_MACRO_CLOCK_OFFSET_PS := 40
-FAST_MACRO_CLOCK_WINDOWS := ss {-60 -20} ff {-40 -5}
-FAST_MACRO_MEAN_WINDOWS := clk:ss=-55:-25 clk:ff=-35:-10
+# given for each corner. At 40 ps the macro inputs, short with the estimated
+# views below, gave time to the macro outputs, which keep over 170 ps (run M2).
+# At FF the tree builds less than half the offset, so a pin may come level
+# with the registers' mean there. Hold repair covers it.
+FAST_MACRO_CLOCK_OFFSET_PS := 20
+FAST_MACRO_CLOCK_WINDOWS := ss {-45 -5} ff {-30 5}
+FAST_MACRO_MEAN_WINDOWS := clk:ss=-35:-10 clk:ff=-20:0
+
+# Repair times the slow corner with estimated SS views of the macros (the
+# kit's typical views scaled like the kit's flop, record M1), and the fast
+# corner with the kit's views, whose hold is the longer.
+FAST_MACRO_VIEW_DIR := $(BUILD)/fast/macro_views_ss
+FAST_SLOW_MACRO_LIBS := $(addprefix $(FAST_MACRO_VIEW_DIR)/,$(notdir $(MACRO_LIBS)))
 
 # Core M5 straps, in um from the core's west edge. Release 1.0's 1.35 puts the
 # VDD strap nearest the west band's row ends 4.9 um short of them, inside the
@@ -30,6 +39,9 @@ FAST_CORE_STRAP_OFFSET := 0.42
 
 # Repair margins, in ps
 FAST_SETUP_MARGIN_PS := 0
+# Placement repair keeps 10 ps in hand for the cells that detailed placement
+# moves behind it (run M2).
+FAST_PLACE_SETUP_MARGIN_PS := 10
 FAST_HOLD_MARGIN_PS := 5
 
 # The derived skew budget of the grade's tree at SS and FF
@@ -46,14 +58,15 @@ FAST_OWN_DIR := $(FAST_DIR)/own_checks
 FAST_SIGNOFF_CONFIG := signoff/dsplane_fast.toml
 FAST_GRADE_ENV := CORE_PERIOD=$(FAST_PERIOD_PS) MACRO_CLOCK_OFFSET=$(FAST_MACRO_CLOCK_OFFSET_PS) \
 	MACRO_CLOCK_WINDOWS='$(FAST_MACRO_CLOCK_WINDOWS)' SETUP_MARGIN=$(FAST_SETUP_MARGIN_PS) \
-	HOLD_MARGIN=$(FAST_HOLD_MARGIN_PS) CORE_STRAP_OFFSET=$(FAST_CORE_STRAP_OFFSET)
+	PLACE_SETUP_MARGIN=$(FAST_PLACE_SETUP_MARGIN_PS) HOLD_MARGIN=$(FAST_HOLD_MARGIN_PS) CORE_STRAP_OFFSET=$(FAST_CORE_STRAP_OFFSET)
 
 # The grade's make: the flow's, synthesis's, the views' and the own checks'
 # rules, on the grade's folders and the patched RTL
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) SYNTH_DIR=$(FAST_SYNTH_DIR) \
 	SYNTH_FILE_LIST=$(ECO_SRC)/rtl/files.f SYNTH_DONT_USE=$(FAST_DIR)/dont_use.txt \
 	SYNTH_SETTINGS=$(FAST_DIR)/grade.env GRADE_ENV="$(FAST_GRADE_ENV)" \
-	THREADS=$(FAST_THREADS) FLOW_THREADS=$(FAST_THREADS) VIEW_DIR=$(FAST_VIEW_DIR) \
+	THREADS=$(FAST_THREADS) FLOW_THREADS=$(FAST_THREADS) FLOW_SLOW_MACRO_LIBS="$(FAST_SLOW_MACRO_LIBS)" \
+	VIEW_DIR=$(FAST_VIEW_DIR) \
 	VIEW_FLOW_DIR=$(FAST_FLOW_DIR) VIEW_PERIOD=$(FAST_PERIOD_PS)
 
 .PHONY: fast fast-prepare fast-synth fast-place fast-final fast-gds fast-picture fast-gates fast-early \
@@ -84,7 +97,20 @@ $(FAST_DIR)/design.json: $(ECO_SRC)/design.json
 		clock["period_ns"] = clock["target_ns"] = $(FAST_PERIOD_PS) / 1000; \
 		json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
-fast-prepare: $(ECO_SRC)/design.json $(FAST_DIR)/grade.env $(FAST_DIR)/dont_use.txt $(FAST_DIR)/design.json
+# The copies are rewritten only when their content changes, as above.
+$(FAST_MACRO_VIEW_DIR)/ratios.txt: scripts/macro_estimate.py $(MACRO_LIBS) FORCE
+	@mkdir -p $(FAST_DIR)/macro_views_new
+	@python3 scripts/macro_estimate.py views --kit-dir $(ASAP7_LIB_DIR) --corner ss \
+		--library-suffix _ss_estimate --out $(FAST_DIR)/macro_views_new $(MACRO_LIBS) > /dev/null
+	@mkdir -p $(FAST_MACRO_VIEW_DIR)
+	@for file in ratios.txt $(notdir $(MACRO_LIBS)); do \
+		cmp -s $(FAST_DIR)/macro_views_new/$$file $(FAST_MACRO_VIEW_DIR)/$$file || \
+			cp $(FAST_DIR)/macro_views_new/$$file $(FAST_MACRO_VIEW_DIR)/$$file; \
+	done
+	@rm -rf $(FAST_DIR)/macro_views_new
+
+fast-prepare: $(ECO_SRC)/design.json $(FAST_DIR)/grade.env $(FAST_DIR)/dont_use.txt $(FAST_DIR)/design.json \
+	$(FAST_MACRO_VIEW_DIR)/ratios.txt
 
 # Stages
 fast-synth: fast-prepare
@@ -171,10 +197,12 @@ fast-check-views: fast-views
 	$(FAST_MAKE) check-views
 
 # The whole sign-off of the grade: the command on its configuration, the own
-# checks and the view checks, each run even when one before it fails
+# checks, the macro estimate and the view checks, each run even when one
+# before it fails
 fast-signoff: fast-final fast-gds fast-views fast-synth
 	@status=0; \
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane_fast -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
+	$(MAKE) --no-print-directory fast-macro-estimate || status=1; \
 	$(MAKE) --no-print-directory fast-check-views || status=1; \
 	exit $$status

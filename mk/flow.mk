@@ -14,6 +14,8 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/dsplane_func.sdc
 FLOW_CELL_LIST ?= $(CELL_DIR)/approved.txt
 FLOW_MACRO_LIBS ?= $(MACRO_LIBS)
+# A grade may give the slow corner its own macro views (mk/fast.mk).
+FLOW_SLOW_MACRO_LIBS ?=
 # Runs repeat exactly only with the same thread count.
 FLOW_THREADS ?= $(THREADS)
 
@@ -26,10 +28,11 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 GRADE_ENV ?=
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) DESIGN_NETLIST=$(FLOW_NETLIST) \
 	DESIGN_SDC=$(FLOW_SDC) CELL_LIST=$(FLOW_CELL_LIST) MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
-	PIN_ORDER=$(FLOW_DIR)/pin_order.txt FLOW_HOOKS=$(FLOW_HOOKS) $(GRADE_ENV)
+	PIN_ORDER=$(FLOW_DIR)/pin_order.txt FLOW_HOOKS=$(FLOW_HOOKS) $(GRADE_ENV) \
+	$(if $(FLOW_SLOW_MACRO_LIBS),SLOW_MACRO_LIBS="$(FLOW_SLOW_MACRO_LIBS)")
 
 FLOW_COMMON := flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/dsplane_common.sdc) \
-	$(FLOW_CELL_LIST) $(FLOW_MACRO_LIBS) $(wildcard tools/pnr.mk tools/hooks/*.tcl)
+	$(FLOW_CELL_LIST) $(FLOW_MACRO_LIBS) $(FLOW_SLOW_MACRO_LIBS) $(wildcard tools/pnr.mk tools/hooks/*.tcl)
 # The command that runs a stage comes from tools/pnr.mk.
 $(if $(pnr_run),,$(error pnr_run is not defined: tools/pnr.mk was not read))
 

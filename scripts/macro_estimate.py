@@ -173,11 +173,18 @@ def command_views(arguments):
                   ", ".join(f"{quantity} {factors[quantity]:.3f}" for quantity in sorted(factors))))
     for library in arguments.libraries:
         text, count = scale_library(read_text(library), factors, header)
+        if arguments.library_suffix:
+            text, renamed = LIBRARY_NAME.subn(r"\1\2%s\3" % arguments.library_suffix, text, count=1)
+            if renamed != 1:
+                fail(f"no library name in {library}")
         (out_dir / Path(library).name).write_text(text)
         lines.append(f"view {Path(library).name} {count} tables")
     (out_dir / "ratios.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
+
+# A copy that is read beside the kit's view needs a library name of its own.
+LIBRARY_NAME = re.compile(r"^(\s*library\s*\(\s*)([A-Za-z0-9_]+)(\s*\))", re.MULTILINE)
 
 REPORT_LINE = re.compile(r"^(ss|ff) (typical|estimate) (macro10|macro5) (to_macro|from_macro) "
                          r"(setup|hold) (-?\d+\.\d) (\S+)$")
@@ -230,6 +237,7 @@ def main():
     views.add_argument("--kit-dir", required=True)
     views.add_argument("--corner", choices=("ss", "ff"), required=True)
     views.add_argument("--out", required=True)
+    views.add_argument("--library-suffix", default="")
     views.add_argument("libraries", nargs="+")
     check = commands.add_parser("check")
     check.add_argument("--report", action="append", required=True)

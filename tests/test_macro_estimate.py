@@ -140,6 +140,18 @@ def test_views(folder):
         if value not in scaled:
             raise SystemExit(f"FF view lacks {value}:\n{scaled}")
 
+    # A copy read beside the kit's view takes a library name of its own.
+    result = run("views", "--kit-dir", kit, "--corner", "ss", "--library-suffix", "_ss_estimate",
+                 "--out", folder / "renamed", macro)
+    expect(result, 0, "SS views with a library suffix")
+    renamed = (folder / "renamed" / "ram.lib").read_text()
+    if "library(ram_ss_estimate)" not in renamed.replace(" ", "") or "0.3300" not in renamed:
+        raise SystemExit(f"renamed SS view lacks its library name or its tables:\n{renamed[:400]}")
+    nameless = folder / "nameless.lib"
+    nameless.write_text(re.sub(r"library\s*\(\s*ram\s*\)", "group(ram)", MACRO))
+    expect(run("views", "--kit-dir", kit, "--corner", "ss", "--library-suffix", "_x",
+               "--out", folder / "nameless", nameless), 2, "a library suffix on a view with no library name")
+
     bad = folder / "bad.lib"
     bad.write_text(MACRO.replace("timing_type : setup_rising", "timing_type : recovery_rising"))
     expect(run("views", "--kit-dir", kit, "--corner", "ss", "--out", folder / "bad", bad), 2,
