@@ -1570,6 +1570,59 @@ run on the synthesized and final netlists, the project has short checks of its o
    * - Cell list check
      - every stage's netlist uses only approved cells and SLVT is within 32%
 
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+The project's own proofs (``make equiv-synth``, ``equiv-final``, ``eco-equiv`` and
+``fast-equiv``, all in CI) compare every output and every macro pin of a netlist with
+the RTL, with the registers left free instead of paired by name. They leave no point
+undecided. In run CI4 the final netlists of all three releases were proven on all
+4,360 compare points, and release 1.0's synthesized netlist on all 4,376. The sign-off
+command's ``rtl`` check pairs the registers by name and proves each one's next state.
+It leaves about a hundred register bits to 20,000 random cycles and notes them as "not
+a full proof" (run R3: 98 of 86,401 points in release 1.0, 100 of 86,404 in release
+1.1, 107 of 86,404 in the 1.60 GHz grade). Every one of them is a bit of a population
+count or of a sum of such counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+     - Bits left to simulation, release 1.0
+   * - ``u_merge_path.u_expander.pick_count`` (5 bits)
+     - set mask bits of the expander's current group, 0 to 16
+     - 4 (bits 0 to 3)
+   * - ``u_meta_ctrl.valid_part`` (16 by 5 bits)
+     - valid lines in each group of 16 cache lines
+     - 32 (bits 1 and 2 of each part)
+   * - ``u_meta_ctrl.dirty_part`` (16 by 5 bits)
+     - dirty valid lines in each group
+     - 46 (bits 1 to 3 of 14 parts, bits 1 and 2 of the other two)
+   * - ``u_meta_ctrl.valid_count`` (9 bits)
+     - sum of ``valid_part``, read in ``STATUS``
+     - 8 (bits 1 to 8)
+   * - ``u_meta_ctrl.dirty_count`` (9 bits)
+     - sum of ``dirty_part``, read in ``STATUS``
+     - 8 (bits 1 to 8)
+   * - total
+     -
+     - 98
+
+Each of these registers is loaded every cycle from the registers and inputs before it,
+so its next state needs no invariant from reset. We take the adder trees, which
+synthesis builds in a structure of its own, to be what the check cannot close. Bit 0
+of the line counts (a parity) and the top bit of every 5-bit count are proven, and
+the bits left open change with the netlist while the RTL stays the same. Every one of
+these registers reaches a port (``pk_out_data`` through the expander's windows,
+``reg_rdata`` through ``STATUS``). The own proofs decide every output and macro pin, so
+any difference in these registers that can reach a port would fail them. They cover the
+98 points in full in that sense, though not register by register. The
+list above is the ``rtl`` check's own list from a sign-off run of release 1.0's
+database. For release 1.1 and the grade the report names only ``pick_count`` bits, and
+the list of the grade's earlier layout (runs F1 and F2, 108 points) holds the same
+five registers.
+
 Sign-off
 --------
 

@@ -163,3 +163,13 @@ $(ESTIMATE_DIR)/%.txt: FORCE $(foreach corner,$(ESTIMATE_CORNERS),$(ESTIMATE_DIR
 		$(GRADE_ENV) $(call pnr_run,flow/macro_estimate.tcl,$(ESTIMATE_DIR)/$*.log); \
 	status=$$?; $(call own_time,$(ESTIMATE_DIR)/$*.log); \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ESTIMATE_DIR)/$*.log; exit 1; fi
+
+# Worst fanout of each release's routed DEF
+# Neither Liberty nor the constraints set a fanout limit, so this is a figure,
+# not a check. The DEFs are no prerequisites, since make would then try to
+# bring the flows up to date.
+FANOUT_DEFS = $(FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.def $(FAST_FLOW_DIR)/6_final.def
+
+.PHONY: worst-fanout
+worst-fanout:
+	python3 scripts/worst_fanout.py $(FANOUT_DEFS)

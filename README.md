@@ -91,7 +91,7 @@ typical-only views and are estimates.
 | outline | 2:1, long edge west, 58% | 129.06 x 258.12 um, 57.6% at floorplan (frozen) | R1 |
 | static IR drop per rail | at most 3% | VDD 2.30%, VSS 1.37% (estimate) | R1 |
 | router violations, opens, shorts, antennas | 0 | 0, 0, 0, 0 (the kit has no antenna rules) | R1 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all met, both modes, every corner | R1 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits for slew, capacitance and port buffers, no fanout limit (neither Liberty nor the SDC sets one) | slew, capacitance and port buffers met in both modes at every corner. Worst fanout 64 sinks on a signal net in all three releases, and on a clock net 64 in releases 1.0 and 1.1 and 62 in 1.2 (layout T3) | R1, fanout by `make worst-fanout` on the release DEFs |
 | DRC (kit deck) | no class beyond a stock block's | none beyond a stock block's, on 68 windows in R1 and 237 of 338 (70%) in nine draws | R1, D1 |
 | LVS | clean | clean (metal traced to the cells' pins; the kit has no LVS deck) | R1 |
 | equivalence, synthesized and final netlist | proven | equivalent (sign-off's check, and the project's own in CI) | R1, CI |
