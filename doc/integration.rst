@@ -344,7 +344,7 @@ The views' flat timing of the grade differs from release 1.1's, because every ce
 the grade was placed and sized anew. The table gives, for each west group and the
 register port, the most setup and hold that the block asks at its inputs and the
 latest and earliest clock to output, counted from the clock pin (the view checks'
-flat timing of the grade's database, T2, and of release 1.1's, E1).
+flat timing of the grade's database, T3, and of release 1.1's, E1).
 
 .. list-table::
    :header-rows: 1
@@ -355,53 +355,54 @@ flat timing of the grade's database, T2, and of release 1.1's, E1).
      - Clock to output at SS, latest
      - Clock to output at FF, earliest
    * - ``pk_in_*``
-     - 23.6, -6.9
-     - 152.8, 155.9
-     - 539.3, 554.4
-     - 287.2, 288.2
+     - 23.6, 22.6
+     - 152.8, 138.2
+     - 539.3, 512.7
+     - 287.2, 268.8
    * - ``pl_out_*``
-     - 46.8, 32.2
-     - 152.1, 138.6
-     - 638.4, 568.5
-     - 246.5, 228.9
+     - 46.8, 13.1
+     - 152.1, 148.7
+     - 638.4, 579.8
+     - 246.5, 231.4
    * - ``pk_cmd_*``
-     - -2.7, -10.2
-     - 155.2, 149.4
-     - 577.0, 511.0
-     - 288.3, 261.2
+     - -2.7, -17.0
+     - 155.2, 148.3
+     - 577.0, 509.2
+     - 288.3, 266.3
    * - ``pl_cmd_*``
-     - 27.1, -1.5
-     - 150.1, 136.0
-     - 607.9, 556.3
-     - 245.1, 227.1
+     - 27.1, 16.4
+     - 150.1, 142.2
+     - 607.9, 569.2
+     - 245.1, 230.8
    * - ``pl_rsp_*``
-     - -48.4, -46.2
-     - 148.2, 138.7
-     - 555.3, 534.7
-     - 276.5, 263.7
+     - -48.4, -34.2
+     - 148.2, 144.1
+     - 555.3, 524.7
+     - 276.5, 264.1
    * - ``pl_in_*``
-     - 4.9, -14.2
-     - 157.2, 146.8
-     - 564.9, 538.2
-     - 279.7, 267.4
+     - 4.9, 20.4
+     - 157.2, 140.5
+     - 564.9, 530.5
+     - 279.7, 274.3
    * - ``pk_out_*``
-     - 38.9, 19.1
-     - 146.1, 139.2
-     - 639.6, 581.2
-     - 243.2, 225.3
+     - 38.9, 19.5
+     - 146.1, 135.0
+     - 639.6, 589.7
+     - 243.2, 225.0
    * - ``reg_*``
-     - 213.6, 292.2
-     - 31.2, 84.2
-     - 649.1, 813.8
-     - 195.4, 208.9
+     - 213.6, 307.9
+     - 31.2, 75.6
+     - 649.1, 689.8
+     - 195.4, 199.1
 
-Most of the grade's latest west outputs come 20 to 70 ps sooner at SS, and its west
-inputs ask up to 30 ps less setup. The packed input's ready comes 15 ps later
-(554.4 ps) and the plane response asks 2 ps more setup. The hold that the west inputs
-ask at FF moves by -14 to +3 ps, and the earliest west output at FF comes up to 27 ps
-sooner (``pk_cmd_ready``), which the L2 slice's own hold must allow for. The register
-port asks 79 ps more setup and 53 ps more hold, and ``reg_ack`` comes 165 ps later at
-SS (813.8 ps), all well inside its 2 ns budgets on the 4 ns clock.
+The grade's latest west outputs come 26 to 68 ps sooner at SS. Its west inputs ask up
+to 34 ps less setup, except the plane response and the L2 slice's data input, which ask
+14 and 16 ps more (-34.2 and 20.4 ps, both well inside the 250 ps outside the block).
+The hold that the west inputs ask at FF is 3 to 17 ps less, and the earliest west
+output at FF comes up to 22 ps sooner (``pk_cmd_ready``), which the L2 slice's own hold
+must allow for. The register port asks 94 ps more setup and 44 ps more hold, and
+``reg_ack`` comes 41 ps later at SS (689.8 ps), all well inside its 2 ns budgets on the
+4 ns clock.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -431,12 +432,11 @@ Known limits
 - The sign-off DRC draws a share of the die's 338 windows in each run. The windows
   covered so far and their markers are in the DRC record (run D1).
 - At 8 lanes the split latency can reach 11 cycles. The block is built at 16.
-- The 1.60 GHz grade's macro inputs keep +28.5 ps of setup at SS on the macros'
-  typical-only views with a 10% derate (run R3). With the macro views scaled to SS
-  like the kit's own flop (clock to output 1.55 and setup 1.57 times typical), the
-  stencil table's address would be -5.4 ps by our own timing session and about +1 ps
-  by sign-off's, so it is about even (run M1). Releases 1.0 and 1.1 keep +10 to
-  +23 ps there. It is the thinnest margin of the grade, and it rests on an estimate.
+- The 1.60 GHz grade's flow times its slow corner with SS views of the macros
+  estimated from the kit's own flop (clock to output 1.55 and setup 1.57 times
+  typical), so its macro inputs keep +15.8 ps of setup at SS with those views and
+  +44.2 ps with the typical-only ones, by our own timing session (record T3). The
+  kit has no SS view of the macros, so this margin rests on an estimate.
 - The macros' LEF abstracts put their signal pins 24 nm from their M4 supply pins
   at the west edge, under the 40 nm that M4 spacing asks. The deck finds these gaps
   in every window that reaches a macro's west edge, and the sign-off check does not

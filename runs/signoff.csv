@@ -66,19 +66,19 @@ dsplane_fast,bench_split_latency_cycles,8
 dsplane_fast,bench_split_tile_cycles,4
 dsplane_fast,bench_tworow_merge_tile_cycles,4
 dsplane_fast,bench_tworow_split_tile_cycles,4
-dsplane_fast,cell_area_um2,15870.4
+dsplane_fast,cell_area_um2,15911.7
 dsplane_fast,core_area_um2,32481.3
 dsplane_fast,die_area_um2,33313
 dsplane_fast,excepted_endpoints,292
 dsplane_fast,exceptions,8
-dsplane_fast,hold_slack_ns,0.004612
+dsplane_fast,hold_slack_ns,0.006454
 dsplane_fast,max_delays_ns,0.625
 dsplane_fast,merge_tile_lane_cycles,64
 dsplane_fast,mixed_tile_lane_cycles,115.744
 dsplane_fast,period_ns,0.625
-dsplane_fast,power_mw,236.495
-dsplane_fast,setup_slack_ns,0.021171
+dsplane_fast,power_mw,235.981
+dsplane_fast,setup_slack_ns,0.028096
 dsplane_fast,split_tile_lane_cycles,64
 dsplane_fast,synth_cells,67586
 dsplane_fast,timed_endpoints,115812
-dsplane_fast,wire_length_um,867977
+dsplane_fast,wire_length_um,898172

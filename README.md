@@ -182,11 +182,13 @@ against release 1.1's RTL. It took 24 minutes on a clean clone of bfb5470 (run C
 | `make fast-gates`, `make fast-own-checks`, `make fast-equiv` | the grade's flow gates, cell list and floorplan targets; its own checks at its skew budget; its final netlist proven equal to release 1.1's RTL |
 | `make fast-views`, `make fast-check-views`, `make fast-signoff` | the grade's hand-off views and their checks, and its whole sign-off |
 | `make own-checks` | scan shift, control outputs after reset, clock skew, insertion delay and the macro clock offset |
-| `make own-macro-estimate`, `make fast-macro-estimate` | the macro paths of release 1.0 and of the grade with the macro views scaled to SS and FF like the kit's flop (an estimate, outside CI and `make signoff`; fails on the grade, run M1) |
+| `make own-macro-estimate`, `make fast-macro-estimate` | the macro paths of release 1.0 and of the grade with the macro views scaled to SS and FF like the kit's flop (an estimate, outside CI; `make signoff` runs the grade's, runs M1 and T3) |
+| `make worst-fanout` | the worst fanout of each release's routed DEF, signal and clock nets apart (a figure: no fanout limit is set) |
 | `make floorplan-picture` | the README's picture of the final layout without wires |
 | `make model` | the Murphi model checks of the metadata protocol (outside CI) |
 | `make unit`, `make unit-leaf` | unit testbenches of the datapath and the leaf modules |
 | `make sim` | the top-level testbench runs in the simulator, release 1.0's on `rtl/` and `tb/` and all twelve of release 1.1 on the patched copy |
+| `make bench-sweep` | the directed run at every `clk` period from 600 to 760 ps on both releases, clean and with the planted fault of the register write's hold (outside CI, record B2) |
 
 Runs repeat exactly only at the same thread count of the flow. R1 ran as
 `make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an
