@@ -51,6 +51,7 @@ test-scripts: test-checks test-floorplan-check test-own-checks test-view-checks
 	python3 tests/test_macro_estimate.py
 	python3 tests/test_worst_fanout.py
 	python3 tests/test_signoff_notes.py
+	python3 tests/test_drc_windows.py
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function -j $(THREADS)

@@ -403,3 +403,13 @@ estimates.
      - not run
      - not measured
      - `b2_register_write_check.rst <b2_register_write_check.rst>`__
+   * - D19 to D32
+     - the 1.60 GHz grade's release layout T3, M5 straps at 0.42 um
+     - ``--only drc`` on ``dsplane_fast`` with 14 kept seeds of 101 to 125, screened for the windows where the moved straps meet a macro's pin channel or edge
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's, on 271 of 338 windows and 55 of the 95 strap windows
+     - not measured
+     - `d19_fast_drc_windows.rst <d19_fast_drc_windows.rst>`__

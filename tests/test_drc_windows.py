@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Runs scripts/drc_windows.py --targets-from-def on a small DEF and LEF made here."""
+
+import pathlib
+import re
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "drc_windows.py"
+
+LEF = """MACRO testram
+  CLASS BLOCK ;
+  SIZE 8.000 BY 20.000 ;
+  PIN rd_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+      RECT 0.000 5.000 0.024 5.024 ;
+    END
+  END rd_out[0]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M4 ;
+      RECT 0.048 2.000 7.952 2.096 ;
+    END
+  END VDD
+END testram
+"""
+
+# A 40 um die, a 4 x 4 grid of 10 um windows, core from 1 um, one macro with
+# its pins on the west edge. Core straps stand 0.42 um from the core's edge
+# on a 2.7 um step, and the macro grid has its own strap at 20.54 um.
+HEADER = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 40000 40000 ) ;
+ROW ROW_0 site 1000 1000 N DO 100 BY 1 STEP 54 0 ;
+"""
+
+COMPONENTS = """COMPONENTS 2 ;
+    - u_ram testram + FIXED ( 20000 10000 ) {orientation} ;
+    - u_inv INVx1_ASAP7_75t_R + PLACED ( 2000 2000 ) N ;
+END COMPONENTS
+"""
+
+STRAPS = """SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M5 120 + SHAPE STRIPE ( 17620 1000 ) ( 17620 39000 )
+      NEW M5 120 + SHAPE STRIPE ( 28420 1000 ) ( 28420 9500 )
+      NEW M5 120 + SHAPE STRIPE ( 28420 30500 ) ( 28420 39000 )
+      NEW M5 120 + SHAPE STRIPE ( 20540 10100 ) ( 20540 29900 )
+      NEW M5 0 + SHAPE STRIPE ( 17620 20000 ) VIA45_1_2_58_58 ;
+END SPECIALNETS
+NETS 0 ;
+END NETS
+END DESIGN
+"""
+
+
+def run(folder, orientation="N", extra=(), straps=STRAPS, die=("40", "40"), windows="16"):
+    folder = pathlib.Path(folder)
+    (folder / "lef").mkdir(exist_ok=True)
+    (folder / "lef" / "testram.lef").write_text(LEF)
+    path = folder / "top.def"
+    path.write_text(HEADER + COMPONENTS.format(orientation=orientation) + straps)
+    command = [sys.executable, str(SCRIPT), "--die", *die, "--windows", windows, "--window", "10",
+               "--targets-from-def", str(path), "--lef-dir", str(folder / "lef"), "--strap-offset", "0.42",
+               *extra]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def targets(text):
+    found = set()
+    for line in text.splitlines():
+        match = re.match(r"\s*(\d+)\s+(\d+)\s+[\d.]+-[\d.]+\s+[\d.]+-[\d.]+\s", line)
+        if match:
+            found.add((int(match.group(1)), int(match.group(2))))
+    return found
+
+
+class TargetsFromDef(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def test_channel_and_edges(self):
+        result = run(self.folder.name)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual(targets(result.stdout), {(1, 1), (1, 2), (2, 0), (2, 3)})
+        self.assertIn("target windows: 4, covered 0", result.stdout)
+        self.assertIn("u_ram pin channel", result.stdout)
+
+    def test_mirrored_macro_keeps_the_channel_on_its_pin_side(self):
+        result = run(self.folder.name, orientation="FN")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertNotIn("pin channel", result.stdout)
+        self.assertEqual(targets(result.stdout), {(2, 0), (2, 3)})
+
+    def test_narrow_channel_misses_the_strap(self):
+        result = run(self.folder.name, extra=("--pin-channel", "2"))
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertNotIn("VDD 17.62", result.stdout)
+        self.assertEqual(targets(result.stdout), {(2, 0), (2, 3)})
+
+    def test_straps_at_another_offset_fail(self):
+        result = run(self.folder.name, extra=("--strap-offset", "1.35"))
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("no M5 strap at 1.35 um", result.stderr)
+
+    def test_no_strap_near_a_macro_fails(self):
+        straps = STRAPS.replace("17620 1000 ) ( 17620 39000", "4120 1000 ) ( 4120 39000")
+        straps = straps.replace("28420", "36520")
+        result = run(self.folder.name, straps=straps)
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("meets a macro", result.stderr)
+
+    def test_die_other_than_the_def_fails(self):
+        result = run(self.folder.name, die=("40", "50"), windows="20")
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("DEF's die", result.stderr)
+
+    def test_rotated_macro_fails(self):
+        result = run(self.folder.name, orientation="E")
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("orientation E", result.stderr)
+
+    def test_def_without_macro_lef_fails(self):
+        result = run(self.folder.name)
+        (pathlib.Path(self.folder.name) / "lef" / "testram.lef").unlink()
+        command = [sys.executable, str(SCRIPT), "--die", "40", "40", "--windows", "16", "--window", "10",
+                   "--targets-from-def", str(pathlib.Path(self.folder.name) / "top.def"),
+                   "--lef-dir", str(pathlib.Path(self.folder.name) / "lef")]
+        result = subprocess.run(command, capture_output=True, text=True)
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("no placed macro", result.stderr)
+
+    def test_no_runs_and_no_def_fails(self):
+        result = subprocess.run([sys.executable, str(SCRIPT), "--die", "40", "40", "--windows", "16",
+                                 "--window", "10"], capture_output=True, text=True)
+        self.assertEqual(result.returncode, 2)
+
+
+if __name__ == "__main__":
+    unittest.main()
