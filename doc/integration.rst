@@ -407,14 +407,14 @@ must allow for. The register port asks 94 ps more setup and 44 ps more hold, and
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-With the workload run on its final netlist the grade draws 236.5 mW at TT, against
+With the workload run on its final netlist the grade draws 236.0 mW at TT, against
 207 mW for release 1.0, an estimate that rests on the macros' assumed powers, which
 the grade's limits raise with the clock to 2.29, 1.72 and 3.43 mW (41.8 mW in all).
-Its static drop is 1.11% on ``VDD`` and 2.14% on ``VSS`` (run T2), against 2.30% and
-1.37% for releases 1.0 and 1.1. The grade's M5 straps stand 0.93 um further west than
+Its static drop is 1.06% on ``VDD`` and 1.96% on ``VSS`` (layout T3, run F3), against
+2.30% and 1.37% for releases 1.0 and 1.1. The grade's M5 straps stand 0.93 um further west than
 release 1.0's, which puts a ``VDD`` strap at the row ends of the west band next to the
 banks' pin channels, where release 1.0's worst point lies. The worst rail of the grade
-is therefore ``VSS``, and the partition keeps 0.86 points of the 3% above the grade's
+is therefore ``VSS``, and the partition keeps 1.04 points of the 3% above the grade's
 straps, against 0.7 above release 1.1's. The M9 straps, the block's supply pins, are
 the same in both.
 

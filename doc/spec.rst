@@ -1178,6 +1178,12 @@ macro figures.
      - +28.5
      - +25.8
      - +61.7
+   * - Worst setup slack at SS, the grade's release layout at 625 ps (T3, run F3)
+     - +28.1
+     - +308.8
+     - +49.1
+     - +29.3
+     - +64.7
 
 The register port keeps its 4 ns clock and 2 ns outside, so its budgets and its slack
 (+1,527.9 ps in and +1,381.8 ps out in run B1) do not move. The crossings lose 89 ps of
@@ -1283,7 +1289,10 @@ worst west input of the grade is ``pk_out_ready`` into a clock gate enable of th
 FIFO, +31.7 ps. The macro inputs keep +30.0 ps with the 40 ps offset. The release
 layout, T2, differs from T1 only by the moved M5 straps (Power and IR drop below), and
 its paths moved by up to 15 ps either way, its worst now the write-back sum at
-+21.2 ps.
++21.2 ps. T3, laid out again with the estimated macro views at SS and a 20 ps macro
+clock offset (Macro margin below), keeps +28.1 ps at its worst register path, into
+the split cross-bar's depth maximum (``u_split_path.u_xbar.zmax``), and +49.1 ps into
+the macros (run F3).
 
 Macro margin
 ~~~~~~~~~~~~

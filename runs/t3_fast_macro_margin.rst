@@ -100,9 +100,10 @@ macro derate, the estimated ones the check's 5%.
 
 With the estimated views the inputs pass in every trial. At 20 ps they keep 4.2 ps more
 than at 40 ps (T3 against trial 4, both from the same placement), and the outputs keep
-+190 ps, so T3 keeps 20 ps. The tree builds the offset at about 1.1 times its size at SS
-and 0.45 times at FF. The 34 macro clock pins arrive 16.3 to 30.4 ps before the
-registers' mean at SS (mean 22.0) and 0.3 to 17.2 ps before it at FF (mean 8.9). The
++190 ps, so T3 keeps 20 ps. By the tree's own report, before routing, the 34 macro
+clock pins arrive 16.3 to 30.4 ps before the registers' mean at SS (mean 22.0) and 0.3
+to 17.2 ps before it at FF (mean 8.9). The own clock check on the routed tree gives a
+mean offset of 28.4 ps at SS and 15.3 ps at FF. The
 tree's window for a pin is now -45 to -5 ps at SS and -30 to +5 ps at FF, since at FF a
 pin can come level with the mean and hold repair then covers it. The own clock check
 holds the mean to -35 to -10 ps at SS and -20 to 0 ps at FF.
@@ -177,6 +178,51 @@ estimated views at SS:
    setup_wns_ff_ps 165.1       hold_wns_ff_ps 5.4
    latency_clk_ss_ps 280.0 293.2 302.2     skew_clk_ss_ps 22.3
    latency_clk_ff_ps 185.7 195.3 203.5     skew_clk_ff_ps 17.8
+
+Sign-off of T3 (run F3)
+-----------------------
+
+F3 is ``signoff run signoff/dsplane_fast.toml --record`` on T3 in the working build,
+which wrote the grade's rows of ``runs/signoff.csv``. It gave SIGNOFF PASS, 30 checks
+passed, in about 75 minutes beside the DRC draws of record D19. By budget group
+(``scripts/path_groups.py`` on its timing at SS):
+
+.. code-block:: text
+
+   group                        ends  slack_ps
+   register to register        52416      28.1
+   macro output to register     1132     308.8
+   register to macro input      1424      49.1
+   west input                   1354      29.3
+   west output                  1324      64.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - T2 (run R3)
+     - T3 (run F3)
+   * - Setup at SS, TT, FF
+     - +21.2, +111.7, +158.6
+     - +28.1, +115.7, +160.0
+   * - Hold at SS, TT, FF
+     - +17.8, +11.2, +4.6
+     - +20.4, +10.9, +6.5
+   * - Into the macros at SS (kit's views)
+     - +28.5
+     - +49.1
+   * - Static drop, VDD and VSS
+     - 1.11%, 2.14%
+     - 1.06%, 1.96%
+   * - Power, workload at TT
+     - 236.5 mW
+     - 236.0 mW
+   * - Cell area
+     - 15,870 um2
+     - 15,912 um2
+   * - Wire length
+     - 868 mm
+     - 898 mm
 
 Not checked
 -----------
