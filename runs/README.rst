@@ -413,3 +413,23 @@ estimates.
      - 0 beyond a stock block's, on 271 of 338 windows and 55 of the 95 strap windows
      - not measured
      - `d19_fast_drc_windows.rst <d19_fast_drc_windows.rst>`__
+   * - T3
+     - release 1.2, repair at SS on estimated macro views, macro clock offset 20 ps, 10 ps kept at placement; 83,167 logic instances final
+     - routed; own checks, view checks, flow gates and the macro estimate pass
+     - +15.8 (flow, estimated macro views); +11.0 at placement
+     - 0
+     - +5.4 at FF (flow)
+     - 0
+     - 0 router violations
+     - 15,912
+     - `t3_fast_macro_margin.rst <t3_fast_macro_margin.rst>`__
+   * - F3
+     - as T3
+     - ``signoff run --record`` on ``dsplane_fast``: SIGNOFF PASS, 30 passed
+     - +28.1
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0 beyond a stock block's (68 windows)
+     - 15,912
+     - `t3_fast_macro_margin.rst <t3_fast_macro_margin.rst>`__
