@@ -1589,8 +1589,8 @@ undecided. In run CI4 the final netlists of all three releases were proven on al
 4,360 compare points, and release 1.0's synthesized netlist on all 4,376. The sign-off
 command's ``rtl`` check pairs the registers by name and proves each one's next state.
 It leaves about a hundred register bits to 20,000 random cycles and notes them as "not
-a full proof" (run R3: 98 of 86,401 points in release 1.0, 100 of 86,404 in release
-1.1, 107 of 86,404 in the 1.60 GHz grade). Every one of them is a bit of a population
+a full proof" (run R4: 98 of 86,401 points in release 1.0, 100 of 86,404 in release
+1.1, 109 of 86,404 in the 1.60 GHz grade). Every one of them is a bit of a population
 count or of a sum of such counts:
 
 .. list-table::
@@ -1627,10 +1627,9 @@ these registers reaches a port (``pk_out_data`` through the expander's windows,
 ``reg_rdata`` through ``STATUS``). The own proofs decide every output and macro pin, so
 any difference in these registers that can reach a port would fail them. They cover the
 98 points in full in that sense, though not register by register. The
-list above is the ``rtl`` check's own list from a sign-off run of release 1.0's
-database. For release 1.1 and the grade the report names only ``pick_count`` bits, and
-the list of the grade's earlier layout (runs F1 and F2, 108 points) holds the same
-five registers.
+list above is the ``rtl`` check's own list from release 1.0's database. Run R4 kept
+the lists of all three releases: release 1.1 has 100 points and the grade's layout T3
+109, in the same five registers (record R4).
 
 Sign-off
 --------

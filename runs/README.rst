@@ -433,3 +433,23 @@ estimates.
      - 0 beyond a stock block's (68 windows)
      - 15,912
      - `t3_fast_macro_margin.rst <t3_fast_macro_margin.rst>`__
+   * - R4
+     - clean clone of d493f23, releases 1.0, 1.1 and 1.2 (T3)
+     - ``make signoff`` with ``--release``: SIGNOFF PASS on 1.0 (30) and 1.1 (31); own checks, view checks and the macro estimate pass on all three; the grade's sign-off killed for memory; digests match
+     - +39.7 (1.0), +28.1 (1.2)
+     - 0
+     - +6.5 at FF (1.2)
+     - 0
+     - 0 beyond a stock block's (68 windows each)
+     - 15,912 (1.2)
+     - `r4_release_1_2.rst <r4_release_1_2.rst>`__
+   * - R4b
+     - as R4, the grade
+     - ``signoff run`` on ``dsplane_fast`` with ``--release`` in R4's clone and build: SIGNOFF PASS, 31 passed
+     - +28.1
+     - 0
+     - +6.5 at FF
+     - 0
+     - 0 beyond a stock block's (68 windows)
+     - 15,912
+     - `r4_release_1_2.rst <r4_release_1_2.rst>`__
