@@ -23,19 +23,22 @@ band along the west edge, where the 2,508 pins of the L2 slice interface sit.
 
 Release 1.2 is the 1.60 GHz speed grade: release 1.1's function synthesized and laid
 out afresh at 625 ps in release 1.0's outline, pins and pin order, beside the 1.40 GHz
-releases, which `make` still rebuilds byte for byte. Its first layout met 625 ps, and
-its release layout (run T2) has +21.2 ps of setup at SS and +4.6 ps of hold at FF at
-sign-off, with the static drop at 1.11% of VDD and 2.14% of VSS after its M5 straps were
-moved for the drop (records T1 and T2). The grade is **not signed off**: the locked bench's
-directed run fails at 625 ps on a check of its own (a register write during which two
-commands were accepted before the core could see the request), so bench, coverage,
-mutants and gate simulation stand open in `tb/pending` (record T2, "The directed run").
-Run R3, `make signoff` in a clean clone of commit 7b09d21 with
-`--record`, gave **SIGNOFF PASS** on release 1.0 (28 passed) and release 1.1 (29 passed)
-and **SIGNOFF OPEN** on the grade (25 passed; open: bench, coverage, mutants, gatesim),
-with the own checks and the view checks passing on all three. Its first step, the
-release digests, failed on the dates inside the two GDS files, so `make` exited 2; the
-digests now zero those dates, and all fourteen of R3's files match them (record R3).
+releases, which `make` still rebuilds byte for byte. Its release layout, T3, times the
+slow corner with SS views of the macros estimated from the kit's own flop, clocks the
+macros 20 ps early instead of 40, and keeps 10 ps in hand at placement (record T3). It
+has +28.1 ps of setup at SS and +6.5 ps of hold at FF at sign-off, +15.8 ps into the
+macros with the estimated views, and a static drop of 1.06% of VDD and 1.96% of VSS.
+The testbench now places a register write by its hold edge, the sixth `clk` edge after
+the request is taken, as the interface states, so the directed run passes at every
+core period from 600 to 760 ps on both releases and a core that takes one more command
+fails it at every one (record B2). Run R4, `make signoff` with `SIGNOFF_FLAGS=--release`
+in a clean clone of commit d493f23 with an empty `build/`, beside the locked limits,
+gave **SIGNOFF PASS** on release 1.0 (30 passed) and release 1.1 (31 passed), with
+the own checks, the view checks and the grade's macro estimate passing on all three.
+The grade's sign-off process in R4 was killed for memory beside release 1.0's, so
+`make` exited with that failure alone. The same command run again in the same clone
+and build (R4b) gave **SIGNOFF PASS** on the grade under the release bars (31 passed).
+All fourteen files of the three releases matched the release digests (record R4).
 
 Release 1.1 is the current release at 1.40 GHz. It adds register 6, `CONTROL`, whose bit 0
 (`CACHE_OFF`) makes every metadata lookup miss, so that bring-up can tell a stale
@@ -119,33 +122,37 @@ Release 1.2, the 1.60 GHz grade, against its own limits (`signoff/dsplane_fast.l
 
 <img src="runs/layout_fast.png" alt="the 1.60 GHz grade's floorplan, the same macros and outline as release 1.0, cells grey, wires left out" width="150">
 
-The grade's release layout (run T2, wires left out) keeps release 1.0's floorplan and
-macros. Figures are sign-off's in run R3 on that layout unless a row names another run.
+The grade's release layout (T3, wires left out) keeps release 1.0's floorplan and
+macros. Figures are sign-off's in run R4 on that layout unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +21.2 ps, TNS 0; +111.7 ps at TT, +158.6 ps at FF | R3 |
-| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +17.8 ps at SS, +11.2 ps at TT, +4.6 ps at FF, TNS 0 | R3 |
-| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +435.2 ps at SS, hold +4.6 ps at FF; the register port +1,430.7 ps in, +1,247.1 ps out | R3 |
-| west ports, 250 ps outside (40%) | at least 0 | +25.8 ps in (`pl_out_ready`), +61.7 ps out | R3 |
-| crossings and asynchronous inputs | one core period, 625 ps | +428.3 ps on the crossings, +124.4 ps on the resets | R3 |
-| worst path by budget group | at least 0 | register to register +21.2, macro output +323.9, to macro input +28.5 ps | R3, `scripts/path_groups.py` |
-| port registers against their mean clock | within 30 ps (sign-off: 31.25) | 12.1 ps at SS | T2, own check |
-| clock skew with derate past the common point | derived budget 51.5 ps at SS, 34.5 ps at FF | 39.6 and 41.6 ps at SS, 26.8 and 26.9 ps at FF | T2, own check |
-| macro clock offset | 25 to 55 ps early at SS, 10 to 35 at FF | 40.6 ps at SS, 24.6 ps at FF | T2, own check |
-| outline, pins, pin order | release 1.0's | equal (frozen check: ports, pin shapes, pin order, outline) | R3 |
-| static IR drop per rail, macro powers scaled by 1.60/1.40 | at most 3% | VDD 1.11%, VSS 2.14% (estimate; 3.11% of VDD before the straps moved, F2) | R3 |
-| instances outside the approved list, every stage | 0 | 0 (synthesis, placement, tree, hold, route, fill, final) | T2, `check_cells.py` |
-| SLVT share | at most 32% | 7.8% synthesized, 11.4% final | T2 |
-| threshold-voltage mix, final | plan: LVT base, SLVT where needed, RVT where slack allows | 64,485 RVT, 8,317 LVT, 9,372 SLVT of 82,174 logic instances | T2 |
-| logic instances and hold buffers | about 78,000 | 76,587 at placement, 82,174 final; 2,726 hold buffers | T2 |
-| LANES, tile rates, split latency | 16; 4, 4 and 8 cycles; at most 10 | 16; 4.0, 4.0 and 7.23 cycles (4.0, 4.0 and 7.18 with `CACHE_OFF`); 8 | R3 bench |
-| bench, coverage, mutants, gate simulation | pass | **open**: the directed run fails on the bench's own register-write check (15 of 16 runs pass); coverage and mutants are not measured, gate simulation 22 of 24 | R3, `tb/pending` |
-| equivalence of the final netlist with release 1.1's RTL | proven | equivalent (sign-off's check, and the project's own proof, 22 s) | R3, T2 |
-| scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | T2, own checks |
-| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on 68 of 338 windows; clean (metal traced to the cells' pins) | T2, R3 |
-| hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | T2, view checks |
-| power, workload at TT | none | 236.5 mW (estimate, release 1.0: 207 mW) | T2 |
+| core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +28.1 ps, TNS 0; +115.7 ps at TT, +160.0 ps at FF | R4 |
+| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +20.4 ps at SS, +10.9 ps at TT, +6.5 ps at FF, TNS 0 | R4 |
+| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +384.5 ps at SS, hold +6.5 ps at FF; the register port +1,411.0 ps in, +1,346.9 ps out | R4 |
+| west ports, 250 ps outside (40%) | at least 0 | +29.3 ps in (`pl_out_ready`), +64.7 ps out | R4 |
+| crossings and asynchronous inputs | one core period, 625 ps | +384.5 ps on the crossings, +77.8 ps on the resets | R4 |
+| worst path by budget group | at least 0 | register to register +28.1, macro output +308.8, to macro input +49.1 ps | R4, `scripts/path_groups.py` |
+| macro paths with SS and FF views estimated from the kit's flop | at least 0 (own estimate check) | +15.8 ps into the macros and +190.4 ps out of them at SS; hold +29.8 and +95.4 ps at FF | T3, `make fast-macro-estimate` |
+| placement, ideal clocks | WNS at least 0 | +11.0 ps, TNS 0 | T3, flow gate |
+| port registers against their mean clock | within 30 ps (sign-off: 31.25) | 9.0 ps at SS | T3, own check |
+| clock skew with derate past the common point | derived budget 51.5 ps at SS, 34.5 ps at FF | 46.7 and 47.2 ps at SS, 26.3 and 27.9 ps at FF | T3, own check |
+| macro clock offset | 10 to 35 ps early at SS, 0 to 20 at FF | 28.4 ps at SS, 15.3 ps at FF | T3, own check |
+| outline, pins, pin order | release 1.0's | equal (frozen check: ports, pin shapes, pin order, outline) | R4 |
+| static IR drop per rail, macro powers scaled by 1.60/1.40 | at most 3% | VDD 1.06%, VSS 1.96% (estimate; 3.11% of VDD before the straps moved, F2) | R4 |
+| instances outside the approved list, every stage | 0 | 0 (synthesis, placement, tree, hold, route, fill, final) | T3, `check_cells.py` |
+| SLVT share | at most 32% | 7.8% synthesized, 9.0% final | T3 |
+| threshold-voltage mix, final | plan: LVT base, SLVT where needed, RVT where slack allows | 65,728 RVT, 9,938 LVT, 7,501 SLVT of 83,167 logic instances | T3 |
+| logic instances and hold buffers | about 78,000 | 76,559 at placement, 83,167 final; 3,491 hold buffers | T3 |
+| LANES, tile rates, split latency | 16; 4, 4 and 8 cycles; at most 10 | 16; 4.0, 4.0 and 7.23 cycles (4.0, 4.0 and 7.18 with `CACHE_OFF`); 8 | R4 bench |
+| bench, coverage, mutants, gate simulation | pass; coverage at least 90%, mutants 85% and 70% | all 12 runs pass; lines 99.8%, branches 99.5%; mutants 96.7% and 100%; every run on both netlists from four starts | R4 |
+| planted fault: one more command after a register request | caught | caught by the directed run's register-write check, in sign-off's fault check and at all 33 periods of `make bench-sweep` | R4, B2 |
+| equivalence of the final netlist with release 1.1's RTL | proven | equivalent (sign-off's check, and the project's own proof) | R4, CI |
+| scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | R4, own checks |
+| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R4's 68 windows and on 271 of 338 in 14 more draws, 55 of the 95 windows where the moved M5 straps meet a macro among them; clean (metal traced to the cells' pins) | R4, D19 to D32 |
+| hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | R4, view checks |
+| power, workload at TT | none | 236.0 mW (estimate, release 1.0: 207 mW) | R4 |
+| worst fanout | none set | 64 sinks on a signal net, 62 on a clock net | T3, `make worst-fanout` |
 
 ## Building and testing
 
@@ -227,35 +234,28 @@ the GDS merge, ImageMagick for the README's picture, Verilator, Python 3, and `r
 
 ## Open items
 
-With a row in `tb/pending`, the one list of open items, which the locked bench keeps:
+With a row in `tb/pending`, the one list of open items:
 
-- **The grade's directed run** (`dsplane_fast:bench`, `coverage`, `mutants`, `gatesim`):
-  at 625 ps the locked bench's directed run fails its own check of a `FLUSH` write. Two
-  split commands are accepted in the cycles between `reg_req` rising and the core
-  seeing the synchronized request, and the core holds `pk_cmd` from the next cycle, as
-  the interface specifies. No later command is offered, so the bench sees commands
-  taken during the write with none held. The run passes at 714 and 600 ps and fails
-  at 650 and 700 ps, on release 1.0's RTL too. Coverage and mutants, which need every
-  run to pass, are not measured for the grade; release 1.1's, on the same RTL at
-  714 ps, are. The grade is not signed off while these rows stand (record T2).
-- **The grade's placement** (`flow_setup_fast_place`): 4.4 ps short by ideal clocks
-  before the tree, met behind it.
 - **8 lanes** (`lanes8_split_latency`): at LANES = 8 the split latency reaches 11
   cycles in the interface's worst case, one over the 10-cycle limit. The built size is
   16 lanes, which gives 10 there and 8 on the bench.
 
 Also open, without a row:
 
-- **The grade's hold at FF** is +4.6 ps at sign-off, on the register port's input
-  `reg_wdata[28]`, where the port's minimum input delay of 0 sets it. Inside the block
-  the worst hold is +7.2 ps (a scan hop in `u_merge_ctrl`), above the 4 to 6 ps by
-  which flat timing across a partition can read worse than the block alone (R3).
-- **The grade's macro inputs** keep +28.5 ps at SS on the macros' typical-only views.
-  With the macro views scaled to SS like the kit's flop, the own estimate check reads
-  -5.4 ps at the stencil table's address, and -2.3 ps with sign-off's parasitics, so
-  `make fast-macro-estimate` fails (run M1). Releases 1.0 and 1.1 keep +10.4 ps there
-  and pass. The cure, the estimated views at the grade flow's slow corner, was not
-  built.
+- **The grade's placement figure is fragile.** Placement repair with 10 ps in hand
+  ends T3's placement at +11.0 ps by ideal clocks, but the same repair with 15 ps gave
+  -62.6 ps on the metadata controller's population counts (record T3). The flow gate
+  at placement will show a miss if a later change brings one back.
+- **The grade's macro margin rests on an estimate.** Its flow repairs to SS views of
+  the macros scaled from the kit's flop, which keep +15.8 ps into the macros (T3). The
+  kit has no SS view of them.
+- **The grade's DRC at the moved straps:** 40 of the 95 windows where its M5 straps
+  meet a macro's pin channel or edge have not been through the deck. The draw favours
+  windows with signal wires, and by the fourteenth draw a seed added about one of them
+  (records D19 to D32).
+- **Release 1.1's run list** has no run at a second `reg_clk` phase, because it holds
+  the twelve runs that a bench may have. Release 1.0's list has one (record B2), and
+  `make bench-sweep` runs both releases over 33 core periods.
 - **DRC markers at the macros' west edges:** the deck's own reports of D17's windows
   hold 284 `M4.S.2` and `M4.S.3` markers that the sign-off check does not list. All of
   them lie between the macros' own LEF pins (signal pins end 24 nm from the edge,
@@ -274,7 +274,7 @@ Also open, without a row:
   D pins, whose minimum input delay is 0 against the registers' mean clock (record C1).
 - **IR share:** the static drop is 2.30% of VDD (1.37% of VSS) against 3% per rail
   since the tree went to SLVT, which leaves the partition 0.7 points. The grade drops
-  1.11% of VDD and 2.14% of VSS and leaves 0.86 (integration notes).
+  1.06% of VDD and 1.96% of VSS and leaves 1.04 (integration notes).
 - **Skew above the first allocation:** the clock skew meets the derived budget but not
   the 30 ps first allocated (43.8 and 48.3 ps at SS). Sign-off timing carries each
   path's real skew and passes.
@@ -292,7 +292,7 @@ relies on them.
 | 1.0 | 4cdd1ec | fdbd1ce | S8 (`--record`), S9 (`--release`) | S8: SIGNOFF PASS. S9: SIGNOFF FAIL on `record` alone, against the record of the earlier tree (S6) |
 | 1.0.1 | d1678aa | 8f6ea4e | R1 (`--release`), S10, D1 to D8 | R1: SIGNOFF PASS under the release bars, own and view checks pass |
 | 1.1 | 1162168 | 0cac42a | E1 (`--record`), R2 (`--release`) | R2: SIGNOFF PASS under the release bars on both configurations, own and view checks pass on both |
-| 1.2 | 7b09d21 | 58daf44 | T2, R3 (`--record`) | R3: SIGNOFF OPEN on the grade (bench fault, `tb/pending`), SIGNOFF PASS on 1.0 and 1.1, own and view checks pass on all three |
+| 1.2 | d493f23 | 2b92ab8 | T3, F3 (`--record`), R4 and R4b (`--release`), D19 to D32 | R4: SIGNOFF PASS on 1.0 and 1.1, own and view checks and the macro estimate pass on all three; the grade's sign-off killed for memory. R4b: SIGNOFF PASS on the grade |
 
 Release 1.0.1 changes no RTL, constraint or layout script. It derives the skew budget
 from the planned tree (own clock check), doubles the sign-off command's time-outs for
@@ -305,11 +305,12 @@ configuration, `signoff/dsplane_eco.toml`, which freezes release 1.0's ports, pi
 outline and placement (record E1).
 
 Release 1.2 is the 1.60 GHz grade (`mk/fast.mk`, `signoff/dsplane_fast.toml`, records
-T1 and T2). Its constraints are release 1.0's, with the period from `CORE_PERIOD`, and
+T1 to T3). Its constraints are release 1.0's, with the period from `CORE_PERIOD`, and
 its flow is release 1.0's scripts with the grade's settings, which leave releases 1.0
 and 1.1 byte for byte as they were (`runs/release_digests.sha256`, checked by
-`make signoff`). Commit 7b09d21 builds its layout. Later commits change the digest
-check, which failed in R3 on the dates inside each GDS, and documents and records.
+`make signoff`). Commit d493f23 builds its layout T3 and holds the testbench of record
+B2, which all three releases are signed off with. Later commits add documents,
+records, the DRC window script and script tests.
 
 A release contains:
 
