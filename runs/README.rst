@@ -453,3 +453,13 @@ estimates.
      - 0 beyond a stock block's (68 windows)
      - 15,912
      - `r4_release_1_2.rst <r4_release_1_2.rst>`__
+   * - CI5
+     - commit 4963fd9
+     - ``.ci/run`` on a clean clone with an empty HOME: pass, 27 minutes
+     - as R4
+     - 0
+     - as R4
+     - 0
+     - not run
+     - as R4
+     - this table

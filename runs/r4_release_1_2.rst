@@ -416,4 +416,5 @@ What failed or went unchecked
 - Release 1.1's run list has no run at the second ``reg_clk`` phase (record B2).
 - 40 of the 95 DRC windows where the grade's M5 straps meet a macro have not been
   drawn (records D19 to D32).
-- CI was not run on the landing commit before the stop. The last measured run is CI4, 32 minutes, on a clean clone of 78f1026; this landing's CI adds the three new script tests and a ninth bench run for release 1.0.
+- Nothing else. CI5, ``.ci/run`` on a clean clone of 4963fd9 with an empty HOME,
+  passed in 1,623 s (27 minutes).
