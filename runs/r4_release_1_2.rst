@@ -416,5 +416,5 @@ What failed or went unchecked
 - Release 1.1's run list has no run at the second ``reg_clk`` phase (record B2).
 - 40 of the 95 DRC windows where the grade's M5 straps meet a macro have not been
   drawn (records D19 to D32).
-- Nothing else. CI5, ``.ci/run`` on a clean clone of 4963fd9 with an empty HOME,
+- CI5, ``.ci/run`` on a clean clone of 4963fd9 with an empty HOME, ran beside nothing and
   passed in 1,623 s (27 minutes).
