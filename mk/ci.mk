@@ -98,28 +98,28 @@ test-eco: test-flow
 
 # Every release from the RTL to GDS and its views, then for each every sign-off
 # check, the own checks and the view checks, each of which runs even when one
-# before it fails: release 1.0 and then the 1.1 ECO (mk/eco.mk) in this make,
-# and the 1.60 GHz grade (mk/fast.mk) beside them, so that two sign-off runs
-# share the machine at most. SIGNOFF_FLAGS passes --record or --release to all
-# three sign-off runs.
+# before it fails: release 1.0, then the 1.1 ECO (mk/eco.mk), then the 1.60 GHz
+# grade (mk/fast.mk). The three sign-off runs go one after another: two side by
+# side passed 47 GB on this block, and the grade's was killed for memory (record
+# R4). SIGNOFF_FLAGS passes --record or --release to all three sign-off runs.
 SIGNOFF_FLAGS ?=
-# A sign-off run's timing audit is one long single-threaded session, so the two
-# runs side by side leave a core to each audit and share the rest.
+# Each run gets THREADS cores, at most all but one, which its single-threaded
+# timing audit keeps busy meanwhile.
 CORES := $(shell nproc)
-SIGNOFF_JOBS ?= $(shell t=$(THREADS); c=$$(( ($(CORES) - 2) / 2 )); \
+SIGNOFF_JOBS ?= $(shell t=$(THREADS); c=$$(( $(CORES) - 1 )); \
 	if [ $$t -gt $$c ]; then t=$$c; fi; if [ $$t -lt 1 ]; then t=1; fi; echo $$t)
-SIGNOFF_FAST_LOG := $(BUILD)/signoff/fast-signoff.log
 .PHONY: signoff
 signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-synth
-	@mkdir -p $(dir $(SIGNOFF_FAST_LOG)); status=0; \
+	@status=0; \
 	$(MAKE) --no-print-directory check-release-digests || status=1; \
-	$(MAKE) --no-print-directory fast-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) > $(SIGNOFF_FAST_LOG) 2>&1 & fast=$$!; \
+	echo "== release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	echo "== release 1.1, the ECO"; \
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
-	wait $$fast || status=1; \
-	echo "== the 1.60 GHz grade (log $(SIGNOFF_FAST_LOG))"; cat $(SIGNOFF_FAST_LOG); \
+	echo "== release 1.2, the 1.60 GHz grade"; \
+	$(MAKE) --no-print-directory fast-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
 # Release databases

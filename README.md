@@ -181,7 +181,7 @@ against release 1.1's RTL. It took 24 minutes on a clean clone of bfb5470 (run C
 | `make gds` | the merged GDS and the layout pictures |
 | `make views` | hand-off views of releases 1.0, 1.1 and 1.2: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make check-views` | the partition's checks of the views |
-| `make signoff` | releases 1.0, 1.1 and 1.2 from a clean checkout, their databases held to `runs/release_digests.sha256`, then for each the sign-off command, the own checks and the view checks, two sign-off runs at a time (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | releases 1.0, 1.1 and 1.2 from a clean checkout, their databases held to `runs/release_digests.sha256`, then for each the sign-off command, the own checks and the view checks, one sign-off run at a time (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make eco` | release 1.1: the patches of `eco/` on a copy, and the ECO on release 1.0's routed database, to GDS in `build/eco/flow` |
 | `make eco-views`, `make eco-check-views` | release 1.1's hand-off views in `build/eco/views`, and their checks (`make views` builds them too) |
 | `make eco-equiv`, `make eco-own-checks`, `make eco-signoff` | the ECO netlist proven equal to the patched RTL; the own checks and the whole sign-off of the ECO |
@@ -201,9 +201,10 @@ Runs repeat exactly only at the same thread count of the flow. R1 ran as
 `make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an
 empty `build/`, and S8 as `make signoff THREADS=6 FLOW_THREADS=8 SIGNOFF_FLAGS=--record`;
 both built the same layout. The grade's make always runs its flow on 6 threads. In
-`make signoff` each of the two sign-off runs side by side gets `THREADS` cores, but at
-most half of what the machine has after a core for each run's single-threaded timing
-audit (`SIGNOFF_JOBS`, 6 on 15 cores). The flow's rules must run on the grade's folder
+`make signoff` the three sign-off runs go one after another, since two side by side
+passed the machine's 47 GB and one was killed (record R4); each gets `THREADS` cores, at
+most all but one, which its single-threaded timing audit keeps (`SIGNOFF_JOBS`). R1 to
+R4 ran two side by side at 6 cores each. The flow's rules must run on the grade's folder
 only through `mk/fast.mk`'s targets: a make without the grade's settings rebuilds it
 at release 1.0's (record T1). The audit takes about 40 minutes a mode on this block, and the
 configuration doubles the command's time-outs for it (record A1).
