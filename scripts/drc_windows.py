@@ -183,6 +183,24 @@ def strap_targets(def_path, lef_dir, pitch, columns, grid_rows, offset, strap_pi
     return die, dict(targets), len(straps)
 
 
+def earlier_map(path, columns, grid_rows):
+    """Squares marked covered in the map of an earlier output of this script,
+    also where that output stands indented in a record."""
+    lines = Path(path).read_text().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.strip().startswith("map, north at the top")]
+    if len(starts) != 1:
+        raise ValueError(f"{path}: {len(starts)} maps, expected one")
+    grid = [line.strip() for line in lines[starts[0] + 1:starts[0] + 1 + grid_rows]]
+    if len(grid) != grid_rows or any(len(line) != columns or set(line) - set("#.*o") for line in grid):
+        raise ValueError(f"{path}: the map is not a {columns} x {grid_rows} grid of # . * o")
+    covered = set()
+    for index, line in enumerate(grid):
+        for column, mark in enumerate(line):
+            if mark in "#*":
+                covered.add((column, grid_rows - 1 - index))
+    return covered
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", metavar="NAME=SIGNOFF_OUT", help="a run's name and its --out folder")
@@ -197,9 +215,13 @@ def main():
     parser.add_argument("--pin-channel", type=float, default=5.0, help="um")
     parser.add_argument("--edge-gap", type=float, default=2.0,
                         help="a strap closer than this to a macro's outline meets its edge, um")
+    parser.add_argument("--earlier", action="append", default=[], metavar="NAME=OUTPUT",
+                        help="count the windows that an earlier output's map shows covered, as NAME")
     args = parser.parse_args()
     if not args.runs and not args.targets_from_def:
         parser.error("give runs, --targets-from-def or both")
+    if args.earlier and not args.runs:
+        parser.error("--earlier needs runs")
     if args.targets_from_def and not args.lef_dir:
         parser.error("--targets-from-def needs --lef-dir")
 
@@ -229,6 +251,17 @@ def main():
             sys.exit(2)
 
     covered = collections.defaultdict(set)
+    earlier = []
+    for item in args.earlier:
+        name, _, path = item.partition("=")
+        try:
+            cells = earlier_map(path, columns, grid_rows)
+        except (OSError, ValueError) as error:
+            print(f"drc windows: {error}", file=sys.stderr)
+            sys.exit(2)
+        for cell in cells:
+            covered[cell].add(name)
+        earlier.append((name, len(cells)))
     rows = []
     for item in args.runs:
         name, _, folder = item.partition("=")
@@ -252,6 +285,8 @@ def main():
     print(f"die {args.die[0]:g} x {args.die[1]:g} um, windows of {pitch[0]:.2f} x {pitch[1]:.2f} um, "
           f"grid {columns} x {grid_rows}")
     print(f"{'run':<10} {'windows':>8} {'new':>8} {'judged markers':>15} {'stock markers':>14} {'drc':>5}")
+    for name, count in earlier:
+        print(f"{name:<10} {count:>8} {'':>8} {'':>15} {'':>14} {'':>5}  (earlier map)")
     for name, count, distinct, judged, stock, status in rows:
         print(f"{name:<10} {count:>8} {distinct:>8} {judged:>15} {stock:>14} {status:>5}")
     if targets:

@@ -148,5 +148,69 @@ class TargetsFromDef(unittest.TestCase):
         self.assertEqual(result.returncode, 2)
 
 
+def make_run(folder, centres):
+    """A finished sign-off drc folder whose cuts hold a few small shapes at each centre."""
+    import json
+    import klayout.db as db
+    folder = pathlib.Path(folder)
+    (folder / "drc").mkdir(parents=True)
+    for index, (x, y) in enumerate(centres):
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("top")
+        layer = layout.layer(1, 0)
+        for step in range(3):
+            top.shapes(layer).insert(db.DBox(x - 0.1 + step * 0.05, y - 0.1, x + 0.1 + step * 0.05, y + 0.1))
+        layout.write(str(folder / "drc" / f"window{index}.gds"))
+    figures = {"drc_violations": {"value": 0}, "drc_stock_markers": {"value": 7}}
+    (folder / "report.json").write_text(json.dumps({"checks": {"drc": {"status": "pass", "figures": figures}}}))
+
+
+# An earlier output: (0, 0) covered and target (1, 1) covered, indented as in a record
+EARLIER_MAP = """   map, north at the top: # covered, . not covered, * target covered, o target not covered
+   ..o.
+   .o..
+   .*..
+   #.o.
+"""
+
+
+class EarlierMap(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        base = pathlib.Path(self.folder.name)
+        make_run(base / "run", [(25.0, 5.0)])
+        self.earlier = base / "earlier.rst"
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def test_earlier_windows_count_as_covered(self):
+        self.earlier.write_text("Coverage so far\n\n.. code-block:: text\n\n" + EARLIER_MAP + "\nText after.\n")
+        result = run(self.folder.name, extra=("--earlier", f"OLD={self.earlier}",
+                                              f"NEW={pathlib.Path(self.folder.name) / 'run'}"))
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("target windows: 4, covered 2", result.stdout)
+        self.assertIn("covered by at least one run: 3 of 16", result.stdout)
+        self.assertRegex(result.stdout, r"OLD\s+2\s+\(earlier map\)")
+        self.assertRegex(result.stdout, r"NEW\s+1\s+1\s+0\s+7\s+pass")
+        self.assertRegex(result.stdout, r"\n\s+1\s+1\s+\S+\s+\S+\s+OLD\s")
+        self.assertRegex(result.stdout, r"\n\s+2\s+0\s+\S+\s+\S+\s+NEW\s")
+
+    def test_map_of_another_grid_fails(self):
+        self.earlier.write_text(EARLIER_MAP.replace("..o.\n", "..o..\n"))
+        result = run(self.folder.name, extra=("--earlier", f"OLD={self.earlier}",
+                                              f"NEW={pathlib.Path(self.folder.name) / 'run'}"))
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("not a 4 x 4 grid", result.stderr)
+
+    def test_file_without_a_map_fails(self):
+        self.earlier.write_text("no map here\n")
+        result = run(self.folder.name, extra=("--earlier", f"OLD={self.earlier}",
+                                              f"NEW={pathlib.Path(self.folder.name) / 'run'}"))
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("0 maps", result.stderr)
+
+
 if __name__ == "__main__":
     unittest.main()
