@@ -463,3 +463,23 @@ estimates.
      - not run
      - as R4
      - this table
+   * - CI6
+     - commit 993e97b
+     - ``.ci/run`` on a clean clone with an empty HOME, beside R5's builds and two DRC draws: pass, 36 minutes
+     - as R4
+     - 0
+     - as R4
+     - 0
+     - not run
+     - as R4
+     - this table
+   * - R5
+     - clean clone of 993e97b, releases 1.0, 1.1 and 1.2 (T3), the three sign-off runs one after another
+     - ``make signoff`` with ``--release``: SIGNOFF PASS on 1.0 (30), 1.1 (31) and 1.2 (31); own checks, view checks and the macro estimate pass on all three; digests match; 2 hours 58 minutes
+     - +39.7 (1.0), +39.4 (1.1), +28.1 (1.2)
+     - 0
+     - +6.5 at FF (1.2)
+     - 0
+     - 0 beyond a stock block's (68 windows each)
+     - 15,912 (1.2)
+     - `r5_release_1_2.rst <r5_release_1_2.rst>`__

@@ -31,14 +31,14 @@ macros with the estimated views, and a static drop of 1.06% of VDD and 1.96% of 
 The testbench now places a register write by its hold edge, the sixth `clk` edge after
 the request is taken, as the interface states, so the directed run passes at every
 core period from 600 to 760 ps on both releases and a core that takes one more command
-fails it at every one (record B2). Run R4, `make signoff` with `SIGNOFF_FLAGS=--release`
-in a clean clone of commit d493f23 with an empty `build/`, beside the locked limits,
-gave **SIGNOFF PASS** on release 1.0 (30 passed) and release 1.1 (31 passed), with
-the own checks, the view checks and the grade's macro estimate passing on all three.
-The grade's sign-off process in R4 was killed for memory beside release 1.0's, so
-`make` exited with that failure alone. The same command run again in the same clone
-and build (R4b) gave **SIGNOFF PASS** on the grade under the release bars (31 passed).
-All fourteen files of the three releases matched the release digests (record R4).
+fails it at every one (record B2). Run R5, `make signoff` with `SIGNOFF_FLAGS=--release`
+in a clean clone of commit 993e97b with an empty `build/`, beside the locked limits,
+gave **SIGNOFF PASS** on release 1.0 (30 passed), release 1.1 (31 passed) and the grade
+(31 passed) in one run, with the own checks, the view checks and the grade's macro
+estimate passing on all three, and all fourteen files of the three releases matching
+the release digests (record R5). `make signoff` now runs the three sign-off runs one
+after another, since the grade's had been killed for memory beside release 1.0's in
+the earlier run R4.
 
 Release 1.1 is the current release at 1.40 GHz. It adds register 6, `CONTROL`, whose bit 0
 (`CACHE_OFF`) makes every metadata lookup miss, so that bring-up can tell a stale
@@ -123,35 +123,36 @@ Release 1.2, the 1.60 GHz grade, against its own limits (`signoff/dsplane_fast.l
 <img src="runs/layout_fast.png" alt="the 1.60 GHz grade's floorplan, the same macros and outline as release 1.0, cells grey, wires left out" width="150">
 
 The grade's release layout (T3, wires left out) keeps release 1.0's floorplan and
-macros. Figures are sign-off's in run R4 on that layout unless a row names another run.
+macros. Figures are sign-off's in run R5 on that layout, equal to R4's, unless a row names
+another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +28.1 ps, TNS 0; +115.7 ps at TT, +160.0 ps at FF | R4 |
-| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +20.4 ps at SS, +10.9 ps at TT, +6.5 ps at FF, TNS 0 | R4 |
-| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +384.5 ps at SS, hold +6.5 ps at FF; the register port +1,411.0 ps in, +1,346.9 ps out | R4 |
-| west ports, 250 ps outside (40%) | at least 0 | +29.3 ps in (`pl_out_ready`), +64.7 ps out | R4 |
-| crossings and asynchronous inputs | one core period, 625 ps | +384.5 ps on the crossings, +77.8 ps on the resets | R4 |
-| worst path by budget group | at least 0 | register to register +28.1, macro output +308.8, to macro input +49.1 ps | R4, `scripts/path_groups.py` |
+| core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +28.1 ps, TNS 0; +115.7 ps at TT, +160.0 ps at FF | R5 |
+| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +20.4 ps at SS, +10.9 ps at TT, +6.5 ps at FF, TNS 0 | R5 |
+| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +384.5 ps at SS, hold +6.5 ps at FF; the register port +1,411.0 ps in, +1,346.9 ps out | R5 |
+| west ports, 250 ps outside (40%) | at least 0 | +29.3 ps in (`pl_out_ready`), +64.7 ps out | R5 |
+| crossings and asynchronous inputs | one core period, 625 ps | +384.5 ps on the crossings, +77.8 ps on the resets | R5 |
+| worst path by budget group | at least 0 | register to register +28.1, macro output +308.8, to macro input +49.1 ps | R5, `scripts/path_groups.py` |
 | macro paths with SS and FF views estimated from the kit's flop | at least 0 (own estimate check) | +15.8 ps into the macros and +190.4 ps out of them at SS; hold +29.8 and +95.4 ps at FF | T3, `make fast-macro-estimate` |
 | placement, ideal clocks | WNS at least 0 | +11.0 ps, TNS 0 | T3, flow gate |
 | port registers against their mean clock | within 30 ps (sign-off: 31.25) | 9.0 ps at SS | T3, own check |
 | clock skew with derate past the common point | derived budget 51.5 ps at SS, 34.5 ps at FF | 46.7 and 47.2 ps at SS, 26.3 and 27.9 ps at FF | T3, own check |
 | macro clock offset | 10 to 35 ps early at SS, 0 to 20 at FF | 28.4 ps at SS, 15.3 ps at FF | T3, own check |
-| outline, pins, pin order | release 1.0's | equal (frozen check: ports, pin shapes, pin order, outline) | R4 |
-| static IR drop per rail, macro powers scaled by 1.60/1.40 | at most 3% | VDD 1.06%, VSS 1.96% (estimate; 3.11% of VDD before the straps moved, F2) | R4 |
+| outline, pins, pin order | release 1.0's | equal (frozen check: ports, pin shapes, pin order, outline) | R5 |
+| static IR drop per rail, macro powers scaled by 1.60/1.40 | at most 3% | VDD 1.06%, VSS 1.96% (estimate; 3.11% of VDD before the straps moved, F2) | R5 |
 | instances outside the approved list, every stage | 0 | 0 (synthesis, placement, tree, hold, route, fill, final) | T3, `check_cells.py` |
 | SLVT share | at most 32% | 7.8% synthesized, 9.0% final | T3 |
 | threshold-voltage mix, final | plan: LVT base, SLVT where needed, RVT where slack allows | 65,728 RVT, 9,938 LVT, 7,501 SLVT of 83,167 logic instances | T3 |
 | logic instances and hold buffers | about 78,000 | 76,559 at placement, 83,167 final; 3,491 hold buffers | T3 |
-| LANES, tile rates, split latency | 16; 4, 4 and 8 cycles; at most 10 | 16; 4.0, 4.0 and 7.23 cycles (4.0, 4.0 and 7.18 with `CACHE_OFF`); 8 | R4 bench |
-| bench, coverage, mutants, gate simulation | pass; coverage at least 90%, mutants 85% and 70% | all 12 runs pass; lines 99.8%, branches 99.5%; mutants 96.7% and 100%; every run on both netlists from four starts | R4 |
-| planted fault: one more command after a register request | caught | caught by the directed run's register-write check, in sign-off's fault check and at all 33 periods of `make bench-sweep` | R4, B2 |
-| equivalence of the final netlist with release 1.1's RTL | proven | equivalent (sign-off's check, and the project's own proof) | R4, CI |
-| scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | R4, own checks |
+| LANES, tile rates, split latency | 16; 4, 4 and 8 cycles; at most 10 | 16; 4.0, 4.0 and 7.23 cycles (4.0, 4.0 and 7.18 with `CACHE_OFF`); 8 | R5 bench |
+| bench, coverage, mutants, gate simulation | pass; coverage at least 90%, mutants 85% and 70% | all 12 runs pass; lines 99.8%, branches 99.5%; mutants 96.7% and 100%; every run on both netlists from four starts | R5 |
+| planted fault: one more command after a register request | caught | caught by the directed run's register-write check, in sign-off's fault check and at all 33 periods of `make bench-sweep` | R5, B2 |
+| equivalence of the final netlist with release 1.1's RTL | proven | equivalent (sign-off's check, and the project's own proof) | R5, CI |
+| scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | R5, own checks |
 | router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R4's 68 windows and on 271 of 338 in 14 more draws, 55 of the 95 windows where the moved M5 straps meet a macro among them; clean (metal traced to the cells' pins) | R4, D19 to D32 |
-| hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | R4, view checks |
-| power, workload at TT | none | 236.0 mW (estimate, release 1.0: 207 mW) | R4 |
+| hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | R5, view checks |
+| power, workload at TT | none | 236.0 mW (estimate, release 1.0: 207 mW) | R5 |
 | worst fanout | none set | 64 sinks on a signal net, 62 on a clock net | T3, `make worst-fanout` |
 
 ## Building and testing
