@@ -483,3 +483,23 @@ estimates.
      - 0 beyond a stock block's (68 windows each)
      - 15,912 (1.2)
      - `r5_release_1_2.rst <r5_release_1_2.rst>`__
+   * - CI7
+     - commit 09766f9
+     - ``.ci/run`` on a clean clone with an empty HOME, beside a layout build of the grade and three DRC runs: pass, 32 minutes
+     - as R4
+     - 0
+     - as R4
+     - 0
+     - not run
+     - as R4
+     - this table
+   * - D33 to D63
+     - the 1.60 GHz grade's release layout T3 (rebuilt, digests match), M5 straps at 0.42 um
+     - ``--only drc`` on ``dsplane_fast`` with 31 kept seeds of 105 to 259, screened for the strap windows that D19 to D32 left
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's; with D19 to D32, 319 of 338 windows and 91 of the 95 strap windows
+     - not measured
+     - `d33_fast_drc_targets.rst <d33_fast_drc_targets.rst>`__

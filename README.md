@@ -150,7 +150,7 @@ another run.
 | planted fault: one more command after a register request | caught | caught by the directed run's register-write check, in sign-off's fault check and at all 33 periods of `make bench-sweep` | R5, B2 |
 | equivalence of the final netlist with release 1.1's RTL | proven | equivalent (sign-off's check, and the project's own proof) | R5, CI |
 | scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | R5, own checks |
-| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R4's 68 windows and on 271 of 338 in 14 more draws, 55 of the 95 windows where the moved M5 straps meet a macro among them; clean (metal traced to the cells' pins) | R4, D19 to D32 |
+| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R5's 68 windows and on 319 of 338 in 45 more draws, 91 of the 95 windows where the moved M5 straps meet a macro among them; clean (metal traced to the cells' pins) | R5, D19 to D63 |
 | hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | R5, view checks |
 | power, workload at TT | none | 236.0 mW (estimate, release 1.0: 207 mW) | R5 |
 | worst fanout | none set | 64 sinks on a signal net, 62 on a clock net | T3, `make worst-fanout` |
@@ -172,7 +172,9 @@ scan shift, and its equivalence proof, after the same proof has failed on releas
 1.0's netlist. Beside all of that, in a make of its own on 6 threads, it runs release
 1.2: the 1.60 GHz grade's flow through detailed routing with its gates, its early
 sign-off run, its pin order against release 1.0's, and the proof of its final netlist
-against release 1.1's RTL. It took 24 minutes on a clean clone of bfb5470 (run CI3, beside a sign-off run). Other targets:
+against release 1.1's RTL. It took 32 minutes on a clean clone of 09766f9 (run CI7,
+beside a layout build of the grade and three DRC runs) and 27 minutes on one of 4963fd9
+(run CI5). Other targets:
 
 | target | what it does |
 |---|---|
@@ -251,10 +253,11 @@ Also open, without a row:
 - **The grade's macro margin rests on an estimate.** Its flow repairs to SS views of
   the macros scaled from the kit's flop, which keep +15.8 ps into the macros (T3). The
   kit has no SS view of them.
-- **The grade's DRC at the moved straps:** 40 of the 95 windows where its M5 straps
-  meet a macro's pin channel or edge have not been through the deck. The draw favours
-  windows with signal wires, and by the fourteenth draw a seed added about one of them
-  (records D19 to D32).
+- **The grade's DRC at the moved straps:** 4 of the 95 windows where its M5 straps
+  meet a macro's pin channel or edge have not been through the deck: (9, 24), (11, 18),
+  (11, 24) and (11, 25), at split banks 5 and 7 and in the stencil table's channel. The
+  draw favours windows with signal wires, and from seed 200 to 259 only 2 of 60 draws
+  held a new one (records D19 and D33).
 - **Release 1.1's run list** has no run at a second `reg_clk` phase, because it holds
   the twelve runs that a bench may have. Release 1.0's list has one (record B2), and
   `make bench-sweep` runs both releases over 33 core periods.
@@ -294,7 +297,7 @@ relies on them.
 | 1.0 | 4cdd1ec | fdbd1ce | S8 (`--record`), S9 (`--release`) | S8: SIGNOFF PASS. S9: SIGNOFF FAIL on `record` alone, against the record of the earlier tree (S6) |
 | 1.0.1 | d1678aa | 8f6ea4e | R1 (`--release`), S10, D1 to D8 | R1: SIGNOFF PASS under the release bars, own and view checks pass |
 | 1.1 | 1162168 | 0cac42a | E1 (`--record`), R2 (`--release`) | R2: SIGNOFF PASS under the release bars on both configurations, own and view checks pass on both |
-| 1.2 | d493f23 | 2b92ab8 | T3, F3 (`--record`), R4 and R4b (`--release`), D19 to D32 | R4: SIGNOFF PASS on 1.0 and 1.1, own and view checks and the macro estimate pass on all three; the grade's sign-off killed for memory. R4b: SIGNOFF PASS on the grade |
+| 1.2 | d493f23 | 2b92ab8 | T3, F3 (`--record`), R4, R4b and R5 (`--release`), D19 to D63 | R5, on 993e97b: SIGNOFF PASS on 1.0, 1.1 and 1.2 in one run, own and view checks and the macro estimate pass on all three, digests match. R4 (figures first given in 2b92ab8): the same on 1.0 and 1.1, the grade's sign-off killed for memory; R4b: SIGNOFF PASS on the grade |
 
 Release 1.0.1 changes no RTL, constraint or layout script. It derives the skew budget
 from the planned tree (own clock check), doubles the sign-off command's time-outs for
@@ -312,7 +315,8 @@ its flow is release 1.0's scripts with the grade's settings, which leave release
 and 1.1 byte for byte as they were (`runs/release_digests.sha256`, checked by
 `make signoff`). Commit d493f23 builds its layout T3 and holds the testbench of record
 B2, which all three releases are signed off with. Later commits add documents,
-records, the DRC window script and script tests.
+records, the DRC window script and script tests, and run `make signoff`'s three
+sign-off runs one after another (993e97b, the commit of run R5).
 
 A release contains:
 
