@@ -503,3 +503,13 @@ estimates.
      - 0 beyond a stock block's; with D19 to D32, 319 of 338 windows and 91 of the 95 strap windows
      - not measured
      - `d33_fast_drc_targets.rst <d33_fast_drc_targets.rst>`__
+   * - CI8
+     - commit 3107e02
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running: pass, 25 minutes
+     - as R4
+     - 0
+     - as R4
+     - 0
+     - not run
+     - as R4
+     - this table

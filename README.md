@@ -172,9 +172,9 @@ scan shift, and its equivalence proof, after the same proof has failed on releas
 1.0's netlist. Beside all of that, in a make of its own on 6 threads, it runs release
 1.2: the 1.60 GHz grade's flow through detailed routing with its gates, its early
 sign-off run, its pin order against release 1.0's, and the proof of its final netlist
-against release 1.1's RTL. It took 32 minutes on a clean clone of 09766f9 (run CI7,
-beside a layout build of the grade and three DRC runs) and 27 minutes on one of 4963fd9
-(run CI5). Other targets:
+against release 1.1's RTL. It took 25 minutes on a clean clone of 3107e02 with nothing
+else running (run CI8), and 32 minutes on one of 09766f9 beside a layout build of the
+grade and three DRC runs (run CI7). Other targets:
 
 | target | what it does |
 |---|---|
