@@ -157,7 +157,8 @@ L2 slice
 The block relies on the L2 slice for the ordering rules of the plane side:
 
 - plane commands are performed in the order in which they are accepted on ``pl_cmd``
-- ``pl_in`` beats and ``pl_rsp`` records come back in that same order
+- each of ``pl_in`` and ``pl_rsp`` returns in command order, and the block needs no
+  order between the two
 - write beats on ``pl_out`` are taken without waiting for their command, and a write is
   performed once its command and all its beats have arrived.
 
@@ -170,7 +171,8 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``. The control hub raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them
 until ``reg_ack`` rises. It then lowers ``reg_req``, the block lowers ``reg_ack``, and
-the next request may start once ``reg_ack`` is 0. A read is answered at once. A write
+the next request may start once ``reg_ack`` is 0. A read is answered within four
+``reg_clk`` edges. A write
 waits for the tiles already accepted to finish, so its acknowledge can take many
 ``clk`` cycles and stalls while ``pk_out_ready`` or ``pl_out_ready`` is held at 0.
 

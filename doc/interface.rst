@@ -194,7 +194,8 @@ Ordering on the plane side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The L2 slice performs plane commands in the order in which they are accepted on
-``pl_cmd``, and returns ``pl_in`` beats and ``pl_rsp`` records in that order. Write
+``pl_cmd``. Each of ``pl_in`` and ``pl_rsp`` returns in command order. The block needs
+no order between the two. Write
 data on ``pl_out`` is paired with write commands by order alone: the n-th group of
 write beats belongs to the n-th write command. A write beat may be presented before
 or after its command is accepted, so the L2 slice must take write beats without
@@ -206,7 +207,8 @@ Addresses
 
 Bases are 32-bit addresses of 64-byte lines, set through the register port. ``T`` is
 the tile index. Sums wrap at 32 bits, and the granule address is the line address
-times four.
+times four. Software keeps the depth planes, stencil lines and metadata records apart,
+so that no address holds two of them.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +561,8 @@ may be raised once ``reg_ack`` is 0.
      - R
      - 0
      - Bits 8:0 the number of valid cache entries, bits 24:16 the number of dirty ones.
-       Other bits read 0.
+       Other bits read 0. A line that missed counts as invalid until its fill is
+       installed.
    * - 6
      - ``CONTROL``
      - RW
@@ -572,17 +575,23 @@ may be raised once ``reg_ack`` is 0.
      -
      - Read 0. Writes change nothing.
 
-A read is answered at once. A write first holds ``pk_cmd`` off, then waits until the
+``reg_ack`` is 1 at the fourth ``reg_clk`` edge after the edge that takes a read (the
+fifth if a synchronizer goes metastable), unless a reset holds the request (see
+"Resets"). A write first holds ``pk_cmd`` off, then waits until the
 block is drained: every command accepted on ``pk_cmd`` has finished, no in-flight entry
 or staging slot of an accepted command is in use, and every ``pk_out`` and ``pl_out``
 beat has been accepted.
 A merge therefore always uses the format that was in force when its command was
-accepted, and a ``FLUSH`` is acknowledged only after the last split's data has left on
+accepted. A split does the same, also for beats staged before the write. A ``FLUSH``
+is acknowledged only after the last split's data has left on
 ``pl_out``. A write to addresses 0 to 4 or to ``CONTROL`` then
 writes back every dirty cache entry with a ``META_WRITE`` under the old bases and
 clears every valid bit. The new value is then applied and the write is acknowledged.
 Beats on ``pk_in`` are still accepted into free staging slots meanwhile. A write to
 address 5 or to an address from 7 to 15 drains as well, and is then acknowledged.
+The flush walks all 256 lines even when the cache is empty, so on an idle block a write
+to addresses 0 to 4 or to ``CONTROL`` is acknowledged about 290 ``clk`` cycles after it
+is taken, and any other write after about 30.
 
 A write's acknowledge therefore waits for the traffic already accepted, so it can be
 held off by ``pk_out_ready`` or ``pl_out_ready`` at 0. With no back-pressure and a
@@ -595,7 +604,10 @@ passes the two flops of a synchronizer at the first two ``clk`` edges after it, 
 takes it at the third and sets its hold flop at the fourth, and the registered
 ``pk_cmd_ready`` falls at the fifth. A command can therefore still be accepted at edges
 1 to 5, and none is accepted from the sixth edge until the write is applied. A ``clk``
-edge at the same time as the ``reg_clk`` edge counts as edge 0. In silicon a metastable
+edge at the same time as the ``reg_clk`` edge counts as edge 0. After a register reset
+the take waits until the core's acknowledge and busy flag are both seen at 0. A request
+that is pending when the core leaves reset is taken at the third ``clk`` edge after
+``rst_n`` rises, and the edges above then count from that rise. In silicon a metastable
 first stage can delay the hold by one more edge, so a client must not rely on the edge
 at which the hold starts.
 

@@ -196,7 +196,9 @@ hazard check would then let one tile through per round trip, about 63 cycles a t
 instead of 4. The fold spreads such a column over 256 lines and leaves a stream in tile
 order as it was. The line is computed as a command enters the command buffer and kept
 with each in-flight entry, so the hazard check still compares two registers. Valid and dirty
-bits live in flops, so a reset or a flush clears the cache at once. Each table has a
+bits live in flops, so a reset clears the cache at once. A flush walks the 256 lines,
+one per cycle while they are clean, also when the cache is empty, and writes back each
+dirty record as it passes it. Each table has a
 single read-write port, and in each cycle both tables are either read together for a
 lookup or written together for a commit or a fill. Writing both in one cycle keeps the
 two halves of a record in step.
