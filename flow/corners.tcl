@@ -1,6 +1,6 @@
 # Corners, modes and shared steps of the stages behind the clock tree
 
-# fast corner, FF 0.77 V 25 C
+# fast corner, FF 0.77 V 0 C
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 foreach lib $fast_libs {
   if {![file exists $lib]} {

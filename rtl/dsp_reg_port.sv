@@ -110,7 +110,8 @@ module dsp_reg_port (
     end
   end
 
-  // Gate with the reset so that reg_ack is 0 from the moment reg_rst_n falls.
+  // Gated with the synchronized reset, reg_ack falls just after the second reg_clk edge
+  // after reg_rst_n falls, one edge before the reset clears ack_flop.
   assign reg_ack = ack_flop & ~reg_reset;
 
   // held command
