@@ -149,7 +149,7 @@ nominal clocks is about 23 ns for ``rst_n`` and 16 ns for ``reg_rst_n``.
 
 A core reset loses every dirty metadata record. Software writes ``FLUSH`` before a
 planned core reset, and after any core reset it writes ``FORMAT`` and the three bases
-again, because the reset returns them to 0.
+again, and ``CONTROL`` if ``CACHE_OFF`` is wanted, because the reset returns them to 0.
 
 L2 slice
 --------
@@ -179,7 +179,8 @@ waits for the tiles already accepted to finish, so its acknowledge can take many
 The registers are programmed in this order:
 
 #. After a core reset, or before the first tile, write ``FORMAT``, ``DEPTH_BASE``,
-   ``STENCIL_BASE`` and ``META_BASE``. A core reset returns all four to 0.
+   ``STENCIL_BASE`` and ``META_BASE``, and ``CONTROL`` if ``CACHE_OFF`` is wanted. A
+   core reset returns all five to 0.
 #. Send tiles. A later write of any of the four first drains the block and writes the
    dirty metadata back under the old bases, so a change of surface needs no flush of
    its own.
@@ -191,6 +192,13 @@ The registers are programmed in this order:
 
 Register writes are idempotent. A request that either reset cut short is simply
 repeated by the hub.
+
+Release 1.0 keeps its request to the core up until the hub lowers ``reg_req``. If a core
+reset takes effect just after a write's acknowledge and ``reg_req`` is still 1 when the
+core leaves reset, the core performs the write again, with its drain and flush, and the
+register keeps the value written before the reset. With release 1.0 the hub therefore
+writes every register again after a core reset. Releases 1.1.1 and 1.2.1 lower the
+request when the acknowledge is taken, and a write is never performed twice.
 
 Port timing
 -----------

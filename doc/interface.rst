@@ -633,7 +633,8 @@ register request. At the first and second edges the block works on, so a transfe
 completes normally. An acknowledge that
 the core raised just before the reset took effect is still crossing, so ``reg_ack`` can
 rise up to the fourth ``reg_clk`` edge after that ``clk`` edge. Such a write was applied, and the reset then returns
-its register to 0 like every other. The core reset:
+its register to 0 like every other. It is not performed again after the reset, however
+long the master keeps ``reg_req`` at 1. The core reset:
 
 - drops every accepted command, staged beat, outstanding read and pending write;
 - clears the metadata cache (every entry invalid and clean, nothing written back);

@@ -122,8 +122,11 @@ synchronizers need to see the acknowledge and the busy flag fall.
 The only clock crossing is the register port. The request enters ``clk`` through a
 two-flop synchronizer, and the core then copies the held address and data, which are
 stable by then. The acknowledge and a core-busy flag return to ``reg_clk`` through
-two-flop synchronizers. After its own reset the register side raises no request until
-both have been seen low, so a reset on either side can neither lose nor replay a write.
+two-flop synchronizers. The register side lowers its request as soon as it takes the
+acknowledge, and holds ``reg_ack`` until the master has lowered ``reg_req`` and the
+acknowledge has been seen low, so a core reset after the acknowledge finds no request
+standing. After its own reset the register side raises no request until both have been
+seen low. A reset on either side can therefore neither lose nor replay a write.
 Register writes are idempotent, so a request that a reset cut short is simply repeated.
 
 Units and pipeline
@@ -198,7 +201,8 @@ order as it was. The line is computed as a command enters the command buffer and
 with each in-flight entry, so the hazard check still compares two registers. Valid and dirty
 bits live in flops, so a reset clears the cache at once. A flush walks the 256 lines,
 one per cycle while they are clean, also when the cache is empty, and writes back each
-dirty record as it passes it. Each table has a
+dirty record as it passes it.
+Each table has a
 single read-write port, and in each cycle both tables are either read together for a
 lookup or written together for a commit or a fill. Writing both in one cycle keeps the
 two halves of a record in step.
@@ -1472,6 +1476,36 @@ configuration (``signoff/dsplane_eco.toml``) freezes the ports, pins, pin order,
 outline and placement against release 1.0's routed DEF, and bounds the cells added,
 the cells moved (none) and the nets rerouted. Its ``files.synth`` is the patched RTL
 synthesized on its own, against which the final netlist is proven.
+
+Register port repair
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.1.1 and 1.2.1 add ``eco/reg_ack.patch``, in which the register side lowers
+its request when it takes the acknowledge (see "Clocks, resets and modes"). It is made
+by the same script, ``flow/eco_reg_ack.tcl``, in release 1.1's ECO on release 1.0's
+database and in an ECO of its own on the grade's routed database (``mk/fast.mk``),
+since the grade's layout was synthesized from the RTL without it. Both registers keep
+their old next state for the case that the patch leaves alone, and a new AO22 in front
+of each D pin picks the new term where it applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL patch
+     - Cells added
+     - What they compute
+   * - ``else if (ack_rise) request <= 1'b0``
+     - three INV, AOI21, AO22
+     - with ``request`` at 1 the next state is ``~reg_reset & ~(ack_seen & ~ack_flop)``,
+       and with it at 0 the old next state stands. The inverters give ``request``,
+       ``ack_flop`` and ``ack_seen`` from their QN nets, shared with the row below
+   * - ``else if (~ack_seen & ~reg_req) ack_flop <= 1'b0``
+     - two NOR2, AO22
+     - with ``ack_flop`` at 1 the next state is ``~reg_reset & (ack_seen | reg_req)``,
+       and with it at 0 the old next state stands
+
+``reg_reset`` and ``reg_req`` are taken from the leaves of their buffer trees nearest
+the two registers, as the core reset is above.
 
 Verification
 ------------

@@ -38,8 +38,9 @@ test-prepare: $(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt eco-src
 
 test-release: test-scripts test-function test-gates test-early test-equiv test-own test-eco
 
-# The grade's flow through detailed routing with its gates, its early sign-off
-# run and its final netlist proven equal to release 1.1's RTL
+# The grade's flow through detailed routing with its gates, its ECO with its
+# gates, its early sign-off run and its final netlist proven equal to the
+# patched copy's RTL
 test-fast: fast-gates fast-early fast-equiv
 
 test-scripts: test-checks test-floorplan-check test-own-checks test-view-checks
@@ -109,7 +110,7 @@ CORES := $(shell nproc)
 SIGNOFF_JOBS ?= $(shell t=$(THREADS); c=$$(( $(CORES) - 1 )); \
 	if [ $$t -gt $$c ]; then t=$$c; fi; if [ $$t -lt 1 ]; then t=1; fi; echo $$t)
 .PHONY: signoff
-signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-synth
+signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-synth fast-eco fast-eco-synth
 	@status=0; \
 	$(MAKE) --no-print-directory check-release-digests || status=1; \
 	echo "== release 1.0"; \
@@ -133,8 +134,10 @@ signoff: final gds views eco-final eco-gds eco-synth fast-final fast-gds fast-sy
 RELEASE_DIGESTS := runs/release_digests.sha256
 RELEASE_FILES := $(SYNTH_NETLIST) $(foreach suffix,odb def spef,$(FLOW_DIR)/6_final.$(suffix)) \
 	$(foreach suffix,odb def spef,$(ECO_FLOW_DIR)/6_final.$(suffix)) \
-	$(FAST_SYNTH_DIR)/$(SYNTH_TOP).v $(foreach suffix,odb def spef,$(FAST_FLOW_DIR)/6_final.$(suffix))
-RELEASE_GDS := $(FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.gds $(FAST_FLOW_DIR)/6_final.gds
+	$(FAST_SYNTH_DIR)/$(SYNTH_TOP).v $(foreach suffix,odb def spef,$(FAST_FLOW_DIR)/6_final.$(suffix)) \
+	$(foreach suffix,odb def spef,$(FAST_ECO_FLOW_DIR)/6_final.$(suffix))
+RELEASE_GDS := $(FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/6_final.gds $(FAST_FLOW_DIR)/6_final.gds \
+	$(FAST_ECO_FLOW_DIR)/6_final.gds
 
 .PHONY: release-digests check-release-digests
 release-digests:

@@ -1,4 +1,5 @@
-# Release 1.1: the CONTROL.CACHE_OFF ECO on the routed database of release 1.0
+# Release 1.1: the CONTROL.CACHE_OFF ECO on the routed database of release 1.0,
+# with the register port's repair of eco/reg_ack.patch since release 1.1.1
 #
 # rtl/, tb/ and the reference model stay as release 1.0 has them, so that the
 # flow still rebuilds that database. The patches in eco/ are applied to a copy
@@ -18,7 +19,7 @@ ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_OWN_DIR := $(ECO_DIR)/own_checks
 ECO_SIGNOFF_CONFIG := signoff/dsplane_eco.toml
 
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/design.patch eco/reg_ack.patch
 ECO_COPIED := $(shell cat $(SYNTH_FILE_LIST)) $(SYNTH_FILE_LIST) $(wildcard tb/*.sv) \
 	model/dsplane_ref.py tests/test_ref.py $(wildcard tests/cases/*) design.json
 
@@ -58,10 +59,16 @@ eco-ref: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && python3 tests/test_ref.py
 
 # Stages
+# Release 1.1 makes both edits on release 1.0's database. The grade makes the
+# register port's alone on its own, through this make with its settings
+# (mk/fast.mk).
+ECO_EDITS ?= cache_off reg_ack
+ECO_EDIT_SCRIPTS = $(foreach edit,$(ECO_EDITS),flow/eco_$(edit).tcl)
 ECO_FLOW_ENV = FLOW_DIR=$(ECO_FLOW_DIR) ECO_START_DIR=$(FLOW_DIR) THREADS=$(FLOW_THREADS) \
 	DESIGN_NETLIST=$(FLOW_NETLIST) DESIGN_SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) \
 	CELL_LIST=$(FLOW_CELL_LIST) MACRO_LIBS="$(FLOW_MACRO_LIBS)" FLOW_HOOKS=$(FLOW_HOOKS) \
-	ECO_CHAIN_FLOPS=$(ECO_FLOW_DIR)/chain_flops.txt
+	ECO_CHAIN_FLOPS=$(ECO_FLOW_DIR)/chain_flops.txt ECO_EDITS="$(ECO_EDITS)" $(GRADE_ENV) \
+	$(if $(FLOW_SLOW_MACRO_LIBS),SLOW_MACRO_LIBS="$(FLOW_SLOW_MACRO_LIBS)")
 
 # $(1) stage, $(2) script
 eco_stage = echo "stage eco $(1)"; mkdir -p $(ECO_LOGS) $(ECO_REPORTS); start=$$(date +%s); \
@@ -73,16 +80,21 @@ eco_stage = echo "stage eco $(1)"; mkdir -p $(ECO_LOGS) $(ECO_REPORTS); start=$$
 # The new register's place in its chain goes into the ECO's chain list.
 $(ECO_STAMPS)/edit.sha: $(FLOW_DIR)/6_final.odb FORCE
 	@mkdir -p $(ECO_STAMPS)
-	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) flow/route_checks.tcl flow/eco.tcl scripts/eco_chains.py \
-		$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.json $(STAMP_SETTINGS)
+	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_LATE) flow/route_checks.tcl flow/eco.tcl $(ECO_EDIT_SCRIPTS) \
+		scripts/eco_chains.py $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.json $(STAMP_SETTINGS) \
+		--text "edits=$(ECO_EDITS)"
 
 $(ECO_FLOW_DIR)/6_1_global_route.odb: $(ECO_STAMPS)/edit.sha
 	@mkdir -p $(ECO_FLOW_DIR)
 	@rm -f $(ECO_FLOW_DIR)/eco_chain.txt $(ECO_FLOW_DIR)/scan_chains.json
 	@python3 scripts/eco_chains.py flops --chains $(FLOW_DIR)/scan_chains.json -o $(ECO_FLOW_DIR)/chain_flops.txt
 	@$(call eco_stage,7_eco,eco)
+ifneq ($(filter cache_off,$(ECO_EDITS)),)
 	python3 scripts/eco_chains.py insert --chains $(FLOW_DIR)/scan_chains.json \
 		--record $(ECO_FLOW_DIR)/eco_chain.txt -o $(ECO_FLOW_DIR)/scan_chains.json
+else
+	cp $(FLOW_DIR)/scan_chains.json $(ECO_FLOW_DIR)/scan_chains.json
+endif
 	cp $(FLOW_DIR)/pin_order.txt $(ECO_FLOW_DIR)/pin_order.txt
 
 eco-edit: $(ECO_FLOW_DIR)/6_1_global_route.odb

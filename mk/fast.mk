@@ -4,7 +4,9 @@
 # synthesized and laid out afresh at 625 ps in a folder of its own, in release
 # 1.0's outline, pins and pin order. The flow's scripts are release 1.0's, and
 # the grade's plan below reaches them through the environment. The
-# specification derives each figure (Timing budget at 1.60 GHz).
+# specification derives each figure (Timing budget at 1.60 GHz). Release
+# 1.2.1 adds eco/reg_ack.patch as an ECO on that routed database, with the
+# ECO rules of mk/eco.mk in $(FAST_ECO_DIR).
 
 # Grade plan
 FAST_PERIOD_PS := 625
@@ -53,6 +55,13 @@ FAST_THREADS := 6
 FAST_DIR := $(BUILD)/fast
 FAST_FLOW_DIR := $(FAST_DIR)/flow
 FAST_SYNTH_DIR := $(FAST_DIR)/synth
+# The layout's RTL: rtl/ with eco/rtl.patch alone
+FAST_BASE_SRC := $(FAST_DIR)/base
+# The ECO's folder, and the patched copy's RTL synthesized with the grade's
+# settings, which the proofs and the sign-off command read
+FAST_ECO_DIR := $(FAST_DIR)/eco
+FAST_ECO_FLOW_DIR := $(FAST_ECO_DIR)/flow
+FAST_ECO_SYNTH_DIR := $(FAST_ECO_DIR)/synth
 FAST_VIEW_DIR := $(FAST_DIR)/views
 FAST_OWN_DIR := $(FAST_DIR)/own_checks
 FAST_SIGNOFF_CONFIG := signoff/dsplane_fast.toml
@@ -61,18 +70,25 @@ FAST_GRADE_ENV := CORE_PERIOD=$(FAST_PERIOD_PS) MACRO_CLOCK_OFFSET=$(FAST_MACRO_
 	PLACE_SETUP_MARGIN=$(FAST_PLACE_SETUP_MARGIN_PS) HOLD_MARGIN=$(FAST_HOLD_MARGIN_PS) CORE_STRAP_OFFSET=$(FAST_CORE_STRAP_OFFSET)
 
 # The grade's make: the flow's, synthesis's, the views' and the own checks'
-# rules, on the grade's folders and the patched RTL
+# rules, on the grade's folders and the layout's RTL. FAST_ECO_MAKE is the
+# same make on the patched copy's RTL and its synthesis. It keeps the
+# layout's netlist as the flow's, or the flow's rules would lay out the
+# patched netlist in the grade's folder.
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) SYNTH_DIR=$(FAST_SYNTH_DIR) \
-	SYNTH_FILE_LIST=$(ECO_SRC)/rtl/files.f SYNTH_DONT_USE=$(FAST_DIR)/dont_use.txt \
+	SYNTH_FILE_LIST=$(FAST_BASE_SRC)/rtl/files.f SYNTH_DONT_USE=$(FAST_DIR)/dont_use.txt \
 	SYNTH_SETTINGS=$(FAST_DIR)/grade.env GRADE_ENV="$(FAST_GRADE_ENV)" \
 	THREADS=$(FAST_THREADS) FLOW_THREADS=$(FAST_THREADS) FLOW_SLOW_MACRO_LIBS="$(FAST_SLOW_MACRO_LIBS)" \
 	VIEW_DIR=$(FAST_VIEW_DIR) \
-	VIEW_FLOW_DIR=$(FAST_FLOW_DIR) VIEW_PERIOD=$(FAST_PERIOD_PS)
+	VIEW_FLOW_DIR=$(FAST_ECO_FLOW_DIR) VIEW_PERIOD=$(FAST_PERIOD_PS) \
+	ECO_DIR=$(FAST_ECO_DIR) ECO_EDITS=reg_ack
+FAST_ECO_MAKE = $(FAST_MAKE) SYNTH_DIR=$(FAST_ECO_SYNTH_DIR) SYNTH_FILE_LIST=$(ECO_SRC)/rtl/files.f \
+	FLOW_NETLIST=$(FAST_SYNTH_DIR)/$(SYNTH_TOP).v
 
-.PHONY: fast fast-prepare fast-synth fast-place fast-final fast-gds fast-picture fast-gates fast-early \
-	fast-pin-order fast-equiv fast-own-checks fast-macro-estimate fast-views fast-check-views fast-function fast-signoff
+.PHONY: fast fast-prepare fast-synth fast-eco-synth fast-place fast-final fast-eco fast-gds fast-picture \
+	fast-gates fast-early fast-pin-order fast-equiv fast-own-checks fast-macro-estimate fast-views \
+	fast-check-views fast-function fast-signoff
 
-fast: fast-final fast-gds
+fast: fast-eco
 
 # Settings and inputs
 # Both files are rewritten only when their content changes, so that make
@@ -109,18 +125,38 @@ $(FAST_MACRO_VIEW_DIR)/ratios.txt: scripts/macro_estimate.py $(MACRO_LIBS) FORCE
 	done
 	@rm -rf $(FAST_DIR)/macro_views_new
 
-fast-prepare: $(ECO_SRC)/design.json $(FAST_DIR)/grade.env $(FAST_DIR)/dont_use.txt $(FAST_DIR)/design.json \
-	$(FAST_MACRO_VIEW_DIR)/ratios.txt
+# The layout's RTL copy, rewritten only when its content changes, so that
+# synthesis runs again exactly when the RTL does
+$(FAST_DIR)/base.sha: FORCE
+	@mkdir -p $(FAST_DIR)
+	@$(STAMP) $@ eco/rtl.patch $(shell cat rtl/files.f) rtl/files.f scripts/stamp.py
+
+$(FAST_BASE_SRC)/rtl/files.f: $(FAST_DIR)/base.sha
+	rm -rf $(FAST_BASE_SRC)
+	mkdir -p $(FAST_BASE_SRC)
+	cp -r rtl $(FAST_BASE_SRC)/
+	cd $(FAST_BASE_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/rtl.patch
+	sed 's|^rtl/|$(FAST_BASE_SRC)/rtl/|' rtl/files.f > $@
+
+fast-prepare: $(ECO_SRC)/design.json $(FAST_BASE_SRC)/rtl/files.f $(FAST_DIR)/grade.env $(FAST_DIR)/dont_use.txt \
+	$(FAST_DIR)/design.json $(FAST_MACRO_VIEW_DIR)/ratios.txt
 
 # Stages
 fast-synth: fast-prepare
 	$(FAST_MAKE) synth
+
+fast-eco-synth: fast-prepare
+	$(FAST_ECO_MAKE) synth
 
 fast-place: fast-prepare
 	$(FAST_MAKE) place
 
 fast-final: fast-prepare
 	$(FAST_MAKE) final
+
+# The ECO on the routed database, to GDS
+fast-eco: fast-prepare
+	$(FAST_MAKE) eco-final eco-gds
 
 fast-gds: fast-prepare
 	$(FAST_MAKE) gds
@@ -137,8 +173,11 @@ fast-picture: fast-prepare
 FAST_GATES := 3_place:fast_place 4_cts:fast_cts:hold 5_hold:fast_hold 6_1_global_route:fast_global_route \
 	6_2_route:fast_route 6_final:fast_final
 
-fast-gates: fast-place fast-final
-	$(FAST_MAKE) check-floorplan check-stages
+fast-gates: fast-place fast-final fast-eco
+	$(FAST_MAKE) check-floorplan check-stages eco-check-stages
+	python3 scripts/flow_gate.py $(FAST_ECO_FLOW_DIR)/reports/7_eco.rpt --stage fast_eco
+	python3 scripts/flow_gate.py $(FAST_ECO_FLOW_DIR)/reports/6_2_route.rpt --stage fast_route
+	python3 scripts/flow_gate.py $(FAST_ECO_FLOW_DIR)/reports/6_final.rpt --stage fast_final
 	python3 scripts/check_cells.py $(FAST_SYNTH_DIR)/$(SYNTH_TOP).v --approved $(CELL_DIR)/approved.txt
 	python3 scripts/check_cells.py $(FAST_FLOW_DIR)/3_place.def --approved $(CELL_DIR)/approved.txt \
 		--planned-size $(PLANNED_SIZE) --size-tolerance $(PLANNED_SIZE_TOLERANCE)
@@ -168,20 +207,20 @@ fast-function: fast-prepare
 	signoff run $(FAST_SIGNOFF_CONFIG) --only $(FAST_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-fast/function \
 		-j $(FAST_THREADS)
 
-# Equivalence of the grade's final netlist with release 1.1's RTL, through
-# the grade's own synthesis stages
-fast-equiv: fast-final
-	$(FAST_MAKE) equiv-final EQ_FINAL_NETLIST=$(FAST_VIEW_DIR)/$(SYNTH_TOP).v EQ_FINAL_DIR=$(FAST_DIR)/eq-final
+# Equivalence of the grade's final netlist with the patched copy's RTL,
+# through the stages of that RTL's synthesis with the grade's settings
+fast-equiv: fast-eco fast-eco-synth
+	$(FAST_ECO_MAKE) equiv-final EQ_FINAL_NETLIST=$(FAST_VIEW_DIR)/$(SYNTH_TOP).v EQ_FINAL_DIR=$(FAST_DIR)/eq-final
 
 # Own checks: scan shift through every chain, the reset check on the patched
-# RTL and the grade's netlist, and the clocks at the grade's budgets
-fast-own-checks: fast-final fast-synth
-	$(FAST_MAKE) own-checks OWN_FLOW_DIR=$(FAST_FLOW_DIR) OWN_DIR=$(FAST_OWN_DIR) \
-		RESET_NETLIST=$(FAST_SYNTH_DIR)/$(SYNTH_TOP).v CLOCK_SKEW_BUDGETS="$(FAST_SKEW_BUDGETS)" \
+# RTL and its netlist, and the clocks at the grade's budgets
+fast-own-checks: fast-eco fast-eco-synth
+	$(FAST_ECO_MAKE) own-checks OWN_FLOW_DIR=$(FAST_ECO_FLOW_DIR) OWN_DIR=$(FAST_OWN_DIR) \
+		RESET_NETLIST=$(FAST_ECO_SYNTH_DIR)/$(SYNTH_TOP).v CLOCK_SKEW_BUDGETS="$(FAST_SKEW_BUDGETS)" \
 		CLOCK_MACRO_WINDOWS="$(FAST_MACRO_MEAN_WINDOWS)"
 
-fast-macro-estimate: fast-final
-	$(FAST_MAKE) own-macro-estimate OWN_FLOW_DIR=$(FAST_FLOW_DIR) OWN_DIR=$(FAST_OWN_DIR)
+fast-macro-estimate: fast-eco
+	$(FAST_MAKE) own-macro-estimate OWN_FLOW_DIR=$(FAST_ECO_FLOW_DIR) OWN_DIR=$(FAST_OWN_DIR)
 
 # Hand-off views and their checks
 # 'make views' builds the grade's views beside release 1.0's and 1.1's. The
@@ -190,7 +229,7 @@ ifeq ($(VIEW_DIR),$(BUILD)/views)
 views: fast-views
 endif
 
-fast-views: fast-final fast-gds
+fast-views: fast-eco
 	$(FAST_MAKE) views
 
 fast-check-views: fast-views
@@ -199,7 +238,7 @@ fast-check-views: fast-views
 # The whole sign-off of the grade: the command on its configuration, the own
 # checks, the macro estimate and the view checks, each run even when one
 # before it fails
-fast-signoff: fast-final fast-gds fast-views fast-synth
+fast-signoff: fast-eco fast-views fast-eco-synth
 	@status=0; \
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dsplane_fast -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \

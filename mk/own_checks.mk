@@ -168,7 +168,7 @@ $(ESTIMATE_DIR)/%.txt: FORCE $(foreach corner,$(ESTIMATE_CORNERS),$(ESTIMATE_DIR
 # Neither Liberty nor the constraints set a fanout limit, so this is a figure,
 # not a check. The DEFs are no prerequisites, since make would then try to
 # bring the flows up to date.
-FANOUT_DEFS = $(FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.def $(FAST_FLOW_DIR)/6_final.def
+FANOUT_DEFS = $(FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.def $(FAST_ECO_FLOW_DIR)/6_final.def
 
 .PHONY: worst-fanout
 worst-fanout:

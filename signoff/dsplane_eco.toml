@@ -1,7 +1,8 @@
 include = "signoff/dsplane.limits.toml"
 name = "dsplane_eco"
 # Release 1.1: CONTROL.CACHE_OFF, made as an ECO on the routed database of
-# release 1.0 (flow/eco.tcl). The design is the RTL with the patches of eco/
+# release 1.0 (flow/eco.tcl), and since release 1.1.1 the register port's
+# repair in the same ECO. The design is the RTL with the patches of eco/
 # applied, and files.synth is that RTL synthesized on its own.
 design = "build/eco/src/design.json"
 # The timing audit times each input port on its own, before and after the path

@@ -1,9 +1,12 @@
 include = "signoff/dsplane_fast.limits.toml"
 name = "dsplane_fast"
-# Release 1.2, the 1.60 GHz grade: release 1.1's function (the RTL with the
-# patches of eco/ applied), synthesized and laid out afresh at 625 ps in its
-# own folder (mk/fast.mk). Its design description is release 1.1's with the
-# grade's clock period.
+# Release 1.2, the 1.60 GHz grade: release 1.1's function (the RTL with
+# eco/rtl.patch applied), synthesized and laid out afresh at 625 ps in its own
+# folder (mk/fast.mk), and since release 1.2.1 the register port's repair
+# (eco/reg_ack.patch) as an ECO on that routed database. The design is the RTL
+# with every patch of eco/ applied, and files.synth is that RTL synthesized on
+# its own with the grade's settings. Its design description is release 1.1's
+# with the grade's clock period.
 design = "build/fast/design.json"
 # The timing audit times each input port on its own, two searches of the whole
 # block for each of 1,242 inputs (record A1), so every time-out is doubled as
@@ -11,9 +14,9 @@ design = "build/fast/design.json"
 patience = 2
 
 [files]
-synth = "build/fast/synth/dsplane.v"
-def = "build/fast/flow/6_final.def"
-gds = "build/fast/flow/6_final.gds"
+synth = "build/fast/eco/synth/dsplane.v"
+def = "build/fast/eco/flow/6_final.def"
+gds = "build/fast/eco/flow/6_final.gds"
 
 # The grade takes release 1.0's place in the partition's floorplan.
 [frozen]
