@@ -4,11 +4,13 @@
 #   make sim TEST=directed   one run, on each release whose bench has it
 #   make sim-lanes8          the workload at 8 lanes, and workload_cache_off on release 1.1
 #   make bench-sweep         the directed run over clk periods, clean and with a planted fault
+#   make bench-reset-ack     core resets after a register write's acknowledge, with and without
+#                            release 1.1's register port repair
 
 VERILATOR ?= verilator
 TEST ?=
 SIM_RUNS := workload directed exceptions backpressure walks reset_core reset_reg reset_both
-SIM_NEW_RUNS := cache_off control_write cache_off_resets workload_cache_off
+SIM_NEW_RUNS := cache_off control_write cache_off_resets workload_cache_off reset_after_ack reset_around_ack
 SIM_SEED ?= 1
 CLK_PERIOD_NS := 0.714
 
@@ -116,7 +118,7 @@ sweep-fault-build:
 	  src=$(SWEEP_FAULT_DIR)/$$release/src; \
 	  rm -rf $$src; mkdir -p $$src; cp -r rtl tb $$src/; \
 	  patches="$(SWEEP_FAULT)"; \
-	  if [ $$release = 1.1 ]; then patches="$$patches eco/rtl.patch eco/tb.patch"; fi; \
+	  if [ $$release = 1.1 ]; then patches="$$patches eco/rtl.patch eco/tb.patch eco/reg_ack.patch"; fi; \
 	  for patch in $$patches; do \
 	    (cd $$src && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$$patch) || exit 1; \
 	  done; \
@@ -131,3 +133,52 @@ bench-sweep: sim-build sim-eco-build sweep-fault-build
 	  --column 1.0-fault=$(SWEEP_FAULT_DIR)/1.0/dsplane_tb:'$(SWEEP_ERROR)' \
 	  --column 1.1=$(SIM_ECO_DIR)/dsplane_tb:pass \
 	  --column 1.1-fault=$(SWEEP_FAULT_DIR)/1.1/dsplane_tb:'$(SWEEP_ERROR)'
+
+# Core resets just after and around a register write's acknowledge, on release 1.1's
+# patched copy and on a copy without eco/reg_ack.patch (not part of CI). The patched copy
+# must pass at every period. The other must fail reset_after_ack at every period and
+# reset_around_ack at 600 and 625 ps. At 714 ps a master that lowers reg_req one cycle
+# after the acknowledge is too fast for the fault, so that run is only shown.
+RESET_ACK_DIR = $(BUILD)/sim/reset_ack
+RESET_ACK_UNREPAIRED_DIR = $(RESET_ACK_DIR)/unrepaired_lanes$(LANES)
+RESET_ACK_UNREPAIRED = $(RESET_ACK_UNREPAIRED_DIR)/dsplane_tb
+RESET_ACK_UNREPAIRED_PATCHES := eco/rtl.patch eco/tb.patch
+RESET_ACK_PLUSARGS := +seed=$(SIM_SEED) +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2 +verilator+quiet
+RESET_ACK_AFTER_ERROR := core reset after the acknowledge of FORMAT
+RESET_ACK_AROUND_ERROR := clk edges from the acknowledge
+
+# $(1) run, $(2) periods, then the columns
+reset_ack_sweep = python3 scripts/bench_sweep.py --jobs $(SWEEP_JOBS) --out $(RESET_ACK_DIR)/$(1) --periods $(2) \
+	--plusargs "+test=$(1) $(RESET_ACK_PLUSARGS)" --column repaired=$(SIM_ECO_DIR)/dsplane_tb:pass
+
+.PHONY: bench-reset-ack reset-ack-build
+
+reset-ack-build:
+	@src=$(RESET_ACK_UNREPAIRED_DIR)/src; \
+	rm -rf $$src; mkdir -p $$src; cp -r rtl tb $$src/; \
+	for patch in $(RESET_ACK_UNREPAIRED_PATCHES); do \
+	  (cd $$src && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$$patch) || exit 1; \
+	done; \
+	sed -i "s|^rtl/|$$src/rtl/|" $$src/rtl/files.f; \
+	$(MAKE) --no-print-directory sim-build SIM_SRC=$$src/ SIM_DIR=$(RESET_ACK_UNREPAIRED_DIR)
+
+bench-reset-ack: sim-eco-build reset-ack-build
+	@test -n "$(filter eco/reg_ack.patch,$(ECO_PATCHES))" || \
+	  { echo "the patched copy is built without eco/reg_ack.patch"; exit 1; }
+	@rm -rf $(RESET_ACK_DIR)/reset_after_ack $(RESET_ACK_DIR)/reset_around_ack
+	@status=0; \
+	$(call reset_ack_sweep,reset_after_ack,600:625:25) \
+	  --column unrepaired=$(RESET_ACK_UNREPAIRED):'$(RESET_ACK_AFTER_ERROR)' || status=1; \
+	$(call reset_ack_sweep,reset_after_ack,714:714:1) \
+	  --column unrepaired=$(RESET_ACK_UNREPAIRED):'$(RESET_ACK_AFTER_ERROR)' || status=1; \
+	$(call reset_ack_sweep,reset_around_ack,600:625:25) \
+	  --column unrepaired=$(RESET_ACK_UNREPAIRED):'$(RESET_ACK_AROUND_ERROR)' || status=1; \
+	$(call reset_ack_sweep,reset_around_ack,714:714:1) || status=1; \
+	$(RESET_ACK_UNREPAIRED) +test=reset_around_ack $(RESET_ACK_PLUSARGS) +period_ns=0.714 \
+	  > $(RESET_ACK_DIR)/reset_around_ack/unrepaired/714ps.log 2>&1; \
+	echo "resets around the acknowledge:"; \
+	for log in $(RESET_ACK_DIR)/reset_around_ack/*/*ps.log; do \
+	  count=$$(grep -o '[0-9]* of [0-9]* placements' $$log || echo "no count of"); \
+	  echo "  $$(basename $$(dirname $$log)) $$(basename $$log .log): $$count failed"; \
+	done; \
+	exit $$status
