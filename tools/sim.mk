@@ -8,7 +8,7 @@ POPPY_SIM_DIR = $(BUILD)/sim/poppy
 POPPY_SIM_ECO_SRC = $(ECO_SRC)
 POPPY_SIM_ECO_DIR = $(BUILD)/sim/poppy_eco
 POPPY_SIM_RUNS ?= workload directed exceptions backpressure walks reset_core reset_reg reset_both
-POPPY_SIM_NEW_RUNS ?= cache_off control_write cache_off_resets workload_cache_off
+POPPY_SIM_NEW_RUNS ?= cache_off control_write cache_off_resets workload_cache_off reset_after_ack reset_around_ack
 POPPY_SIM_SEED ?= 1
 
 # A new run goes to release 1.1 alone, a name that neither bench has to release 1.0.
