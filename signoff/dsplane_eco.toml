@@ -104,3 +104,10 @@ reason = "reserved bits of the metadata record, which the interface defines as i
 patch = "tests/faults/register_hold_late.patch"
 build = "make eco-src"
 fails = "bench:run/test=directed,seed=1"
+
+# Without the register port's repair the core performs a write acknowledged just before a
+# core reset again, which the bench's reset_core run catches.
+[[fault]]
+patch = "tests/faults/register_ack_replay.patch"
+build = "make eco-src"
+fails = "bench:run/test=reset_core,seed=1"
