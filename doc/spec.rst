@@ -1544,7 +1544,8 @@ periods and checks every port transfer against the model.
      - Both resets together at their minimum lengths, in mid-traffic and in each cycle
        of a transfer between the clocks.
 
-Release 1.1's bench, built from the patches in ``eco/``, adds four runs. Its scoreboard
+Release 1.1's bench, built from the patches in ``eco/``, adds four runs, and release
+1.1.1's two more. Its scoreboard
 and the reference model know ``CONTROL`` and the forced miss, and the bench checks that
 every ``META_READ`` returns the record of the last ``META_WRITE`` to its address.
 
@@ -1568,6 +1569,17 @@ every ``META_READ`` returns the record of the last ``META_WRITE`` to its address
    * - ``+test=workload_cache_off``
      - the three tile rates with the bit set and every command missing on its own
        record, then the split latency on hits once it is cleared.
+   * - ``+test=reset_after_ack``
+     - a write acknowledged while the master holds ``reg_req`` 12 more ``reg_clk``
+       cycles, a core reset of minimum length just after it, and a read of every
+       address (releases 1.1.1 and 1.2.1).
+   * - ``+test=reset_around_ack``
+     - a write released one ``reg_clk`` cycle after its acknowledge, with the core reset
+       at each of 49 ``clk`` edges around the core's acknowledge, and the register, the
+       first commands and a read after each reset (releases 1.1.1 and 1.2.1).
+
+The bench has twelve runs at most, so release 1.1's ``reset_core`` also runs the last
+two at its end.
 
 ``make sim-lanes8`` runs the bench at 8 lanes. The L2 model in the bench resets with
 ``rst_n`` and drops partial transfers and outstanding reads, as the L2 slice does.

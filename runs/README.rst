@@ -5,7 +5,8 @@ One row per run that decided something. ``signoff.csv`` holds the main figures o
 run S8 (``dsplane``, release 1.0), of run E1 (``dsplane_eco``, release 1.1) and of run
 R3 (``dsplane_fast``, release 1.2) as ``signoff run --record`` wrote them, for the
 command's ``record`` check. R3 wrote release 1.0's and 1.1's rows again with the same
-values. Slack is at the slow corner in ``func`` unless
+values. Releases 1.1.1 and 1.2.1 are held to the rows of E1 and R3, which R6's
+record check found within 2% of their figures. Slack is at the slow corner in ``func`` unless
 stated, hold at the worst corner. Area is standard-cell area without tap, filler and
 decap. Figures that rest on the SRAM macros use their typical-only views and are
 estimates.
@@ -513,3 +514,43 @@ estimates.
      - not run
      - as R4
      - this table
+   * - E2
+     - patched copy with ``eco/reg_ack.patch``; ECO on release 1.0's database (1.1.1) and on T3 (1.2.1)
+     - the register port repair as an ECO on both databases, its flow gates, proofs and own checks, and ``make bench-reset-ack``: the new resets fail without the repair (all three periods held, 4 and 2 of 49 placements at 600 and 625 ps) and pass with it
+     - flow: +27.8 (1.1.1), +11.9 (1.2.1), as before the edit
+     - 0
+     - flow: +7.1 and +6.6 at FF, as before the edit
+     - 0
+     - see R6
+     - as R6
+     - `e2_register_port_repair.rst <e2_register_port_repair.rst>`__
+   * - R6
+     - clean clone of 531e3b3, releases 1.0, 1.1.1 and 1.2.1 (T3 with the repair's ECO)
+     - ``make signoff`` with ``--release``: SIGNOFF PASS on 1.0 (30), 1.1.1 (31) and 1.2.1 (31); own checks, view checks and the macro estimate pass on all three; digests match; 3 hours 49 minutes
+     - +39.7 (1.0), +39.7 (1.1.1), +28.1 (1.2.1)
+     - 0
+     - +6.5 at FF (1.2.1)
+     - 0
+     - 0 beyond a stock block's (68 windows each)
+     - 15,912 (1.2.1)
+     - `r6_release_1_1_1_1_2_1.rst <r6_release_1_1_1_1_2_1.rst>`__
+   * - CI9
+     - commit 531e3b3
+     - ``.ci/run`` on a clean clone with an empty HOME, beside R6's last sign-off run and up to five DRC runs: pass, 31 minutes
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - not run
+     - as R6
+     - this table
+   * - D64 to D69
+     - releases 1.2.1 (D64 to D66) and 1.1.1 (D67 to D69), working build equal to the digests
+     - ``--only drc`` with seeds screened for the windows of the repair's ECO cells that R6 had not drawn
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's; every window holding an ECO cell now drawn
+     - not measured
+     - `e2_register_port_repair.rst <e2_register_port_repair.rst>`__

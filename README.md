@@ -21,6 +21,26 @@ band along the west edge, where the 2,508 pins of the L2 slice interface sit.
 
 ## Status
 
+Releases 1.1.1 and 1.2.1 repair the register port. In releases 1.0, 1.1 and 1.2 the
+register side kept its request to the core up until the master lowered `reg_req`, so a
+core reset that took effect just after a write's acknowledge let the core, once out of
+reset, perform the write again, with its drain and flush, and the register kept the
+value written before the reset. The register side now lowers the request when it takes
+the acknowledge, and keeps `reg_ack` at 1 until `reg_req` is 0 and the core's
+acknowledge has been seen to fall (`eco/reg_ack.patch`). The repair is an ECO on each
+routed database that carries it, by one script (`flow/eco_reg_ack.tcl`, 8 cells): in
+release 1.1's ECO on release 1.0's database, which now adds 30 cells and reroutes 59
+nets as sign-off counts them, and in an ECO of its own on the grade's layout T3, which adds 8 cells and touches
+15 nets. T3 itself still rebuilds byte for byte underneath. The flow's setup and hold
+figures of both layouts are unchanged by it. Two new bench runs fail without the repair
+and pass with it (record E2). **Release 1.0 is left as it was and keeps this fault.**
+With release 1.0, software writes every register again after a core reset (integration
+notes). Run R6, `make signoff` with `SIGNOFF_FLAGS=--release` in a clean clone of commit
+531e3b3 with an empty `build/` and HOME, beside the locked limits, gave **SIGNOFF PASS**
+on release 1.0 (30 passed), release 1.1.1 (31 passed) and release 1.2.1 (31 passed),
+with the own checks, the view checks and the grade's macro estimate passing on all
+three, and release 1.0's and T3's files equal to those of R5 (record R6).
+
 Release 1.2 is the 1.60 GHz speed grade: release 1.1's function synthesized and laid
 out afresh at 625 ps in release 1.0's outline, pins and pin order, beside the 1.40 GHz
 releases, which `make` still rebuilds byte for byte. Its release layout, T3, times the
@@ -40,7 +60,8 @@ the release digests (record R5). `make signoff` now runs the three sign-off runs
 after another, since the grade's had been killed for memory beside release 1.0's in
 the earlier run R4.
 
-Release 1.1 is the current release at 1.40 GHz. It adds register 6, `CONTROL`, whose bit 0
+Release 1.1.1, release 1.1 with the register port's repair, is the current release at
+1.40 GHz. Release 1.1 adds register 6, `CONTROL`, whose bit 0
 (`CACHE_OFF`) makes every metadata lookup miss, so that bring-up can tell a stale
 record from a datapath fault. It is made as an ECO on the routed database of release
 1.0: 21 cells added at the registers that change, no placed cell moved, 42 nets
@@ -67,8 +88,9 @@ The RTL is frozen at commit a18e7b5, and the outline with it: 129.06 by 258.12 u
 
 Every figure is from run R1, the clean-clone release run of commit d1678aa (release
 1.0.1), unless the row names another run. R1's layout is S8's byte for byte, and its
-sign-off figures equal S8's record. Release 1.1's database gives the same figures
-within 0.3 ps unless a row gives its own (run E1, and the table after this one). Figures that rest on the SRAM macros use their
+sign-off figures equal S8's record, and R6's equal them too. Release 1.1.1's database
+gives the same figures within 0.3 ps unless a row gives its own (run R6, and the table
+after this one). Figures that rest on the SRAM macros use their
 typical-only views and are estimates.
 
 | target | limit | measured | run |
@@ -106,53 +128,58 @@ typical-only views and are estimates.
 | hand-off views | each checked as the partition uses it | LEF, Liberty (0.81 ps at most), netlist and SPEF pass | R1, view checks |
 | power, workload at TT | none | 207 mW, 167 mW of it in the macro views (estimate) | R1 |
 
-Release 1.1, the ECO on release 1.0's routed database, against its own targets:
+Release 1.1.1, the ECO on release 1.0's routed database (`CACHE_OFF` and the register
+port's repair), against its own targets. Release 1.1's own figures (run E1) are given
+where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells added, moved, nets rerouted | at most 40, 0, at most 100 | 21, 0, 42 | E1 |
-| ports, pins, pin order, outline, placement of the start | unchanged | 0 changes each | E1 |
-| setup at SS, hold at FF | at least 0 | +39.4 ps (1.0: +39.7), +6.6 ps (1.0: +6.6) | E1 |
-| equivalence of the ECO netlist with the patched RTL | proven | equivalent (sign-off against the patched RTL's own synthesis, and the project's own proof in CI, which fails on release 1.0's netlist) | E1, CI |
-| tile rates with `CACHE_OFF` at 1 | 4, 4 and 8 cycles | 4.0, 4.0 and 7.18 cycles | E1 bench |
-| mutants, coverage on the patched RTL | at least 1.0's | 96.7% and 100%, 99.8% and 99.5% | E1 |
-| scan shift through every chain | passes | 16 chains, 27,509 flops (the new register in chain 7) | E1, own check |
+| cells added, moved, nets rerouted | at most 40, 0, at most 100 | 30, 0, 59 (1.1: 21, 0, 42) | R6 |
+| ports, pins, pin order, outline, placement of the start | unchanged | 0 changes each | R6 |
+| setup at SS, hold at FF | at least 0 | +39.7 ps (1.0: +39.7, 1.1: +39.4), +6.6 ps (1.0: +6.6) | R6 |
+| equivalence of the ECO netlist with the patched RTL | proven | equivalent (sign-off against the patched RTL's own synthesis, and the project's own proof in CI, which fails on release 1.0's netlist) | R6, CI |
+| tile rates with `CACHE_OFF` at 1 | 4, 4 and 8 cycles | 4.0, 4.0 and 7.18 cycles | R6 bench |
+| mutants, coverage on the patched RTL | at least 1.0's | 96.7% and 100%, 99.8% and 99.5% | R6 |
+| scan shift through every chain | passes | 16 chains, 27,509 flops (`CACHE_OFF`'s register in chain 7) | R6, own check |
+| a core reset after a write's acknowledge | no write performed twice | `reset_core`'s new resets pass; without the repair they fail, in sign-off's fault check too | R6, E2 |
 
-Release 1.2, the 1.60 GHz grade, against its own limits (`signoff/dsplane_fast.limits.toml`):
+Release 1.2.1, the 1.60 GHz grade with the register port's repair, against its own limits
+(`signoff/dsplane_fast.limits.toml`):
 
 <img src="runs/layout_fast.png" alt="the 1.60 GHz grade's floorplan, the same macros and outline as release 1.0, cells grey, wires left out" width="150">
 
 The grade's release layout (T3, wires left out) keeps release 1.0's floorplan and
-macros. Figures are sign-off's in run R5 on that layout, equal to R4's, unless a row names
-another run.
+macros. Release 1.2.1 is T3 with the repair's ECO (8 cells, 15 nets), which moves no
+cell of T3. Figures are sign-off's in run R6 on release 1.2.1. Rows that name T3 or R5
+are release 1.2's, from T3 before the ECO.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +28.1 ps, TNS 0; +115.7 ps at TT, +160.0 ps at FF | R5 |
-| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +20.4 ps at SS, +10.9 ps at TT, +6.5 ps at FF, TNS 0 | R5 |
-| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +384.5 ps at SS, hold +6.5 ps at FF; the register port +1,411.0 ps in, +1,346.9 ps out | R5 |
+| core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +28.1 ps, TNS 0; +115.3 ps at TT, +160.8 ps at FF (1.2: +28.1, +115.7, +160.0) | R6 |
+| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +20.4 ps at SS, +10.9 ps at TT, +6.5 ps at FF, TNS 0 | R6 |
+| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +371.7 ps at SS (the request's crossing, 1.2: +384.5), hold +6.5 ps at FF; the register port +1,411.0 ps in, +1,346.9 ps out (1.2) | R6, R5 |
 | west ports, 250 ps outside (40%) | at least 0 | +29.3 ps in (`pl_out_ready`), +64.7 ps out | R5 |
-| crossings and asynchronous inputs | one core period, 625 ps | +384.5 ps on the crossings, +77.8 ps on the resets | R5 |
+| crossings and asynchronous inputs | one core period, 625 ps | +371.7 ps on the crossings, from `request` to its synchronizer, which the ECO's inverter loads (1.2: +384.5); +77.8 ps on the resets (1.2) | R6, R5 |
 | worst path by budget group | at least 0 | register to register +28.1, macro output +308.8, to macro input +49.1 ps | R5, `scripts/path_groups.py` |
-| macro paths with SS and FF views estimated from the kit's flop | at least 0 (own estimate check) | +15.8 ps into the macros and +190.4 ps out of them at SS; hold +29.8 and +95.4 ps at FF | T3, `make fast-macro-estimate` |
+| macro paths with SS and FF views estimated from the kit's flop | at least 0 (own estimate check) | +15.8 ps into the macros and +190.4 ps out of them at SS; hold +29.8 and +95.4 ps at FF | R6, `make fast-macro-estimate` |
 | placement, ideal clocks | WNS at least 0 | +11.0 ps, TNS 0 | T3, flow gate |
 | port registers against their mean clock | within 30 ps (sign-off: 31.25) | 9.0 ps at SS | T3, own check |
 | clock skew with derate past the common point | derived budget 51.5 ps at SS, 34.5 ps at FF | 46.7 and 47.2 ps at SS, 26.3 and 27.9 ps at FF | T3, own check |
 | macro clock offset | 10 to 35 ps early at SS, 0 to 20 at FF | 28.4 ps at SS, 15.3 ps at FF | T3, own check |
-| outline, pins, pin order | release 1.0's | equal (frozen check: ports, pin shapes, pin order, outline) | R5 |
-| static IR drop per rail, macro powers scaled by 1.60/1.40 | at most 3% | VDD 1.06%, VSS 1.96% (estimate; 3.11% of VDD before the straps moved, F2) | R5 |
+| outline, pins, pin order | release 1.0's | equal (frozen check: ports, pin shapes, pin order, outline) | R6 |
+| static IR drop per rail, macro powers scaled by 1.60/1.40 | at most 3% | VDD 1.06%, VSS 1.96% (estimate; 3.11% of VDD before the straps moved, F2) | R6 |
 | instances outside the approved list, every stage | 0 | 0 (synthesis, placement, tree, hold, route, fill, final) | T3, `check_cells.py` |
 | SLVT share | at most 32% | 7.8% synthesized, 9.0% final | T3 |
 | threshold-voltage mix, final | plan: LVT base, SLVT where needed, RVT where slack allows | 65,728 RVT, 9,938 LVT, 7,501 SLVT of 83,167 logic instances | T3 |
 | logic instances and hold buffers | about 78,000 | 76,559 at placement, 83,167 final; 3,491 hold buffers | T3 |
-| LANES, tile rates, split latency | 16; 4, 4 and 8 cycles; at most 10 | 16; 4.0, 4.0 and 7.23 cycles (4.0, 4.0 and 7.18 with `CACHE_OFF`); 8 | R5 bench |
-| bench, coverage, mutants, gate simulation | pass; coverage at least 90%, mutants 85% and 70% | all 12 runs pass; lines 99.8%, branches 99.5%; mutants 96.7% and 100%; every run on both netlists from four starts | R5 |
-| planted fault: one more command after a register request | caught | caught by the directed run's register-write check, in sign-off's fault check and at all 33 periods of `make bench-sweep` | R5, B2 |
-| equivalence of the final netlist with release 1.1's RTL | proven | equivalent (sign-off's check, and the project's own proof) | R5, CI |
-| scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | R5, own checks |
-| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R5's 68 windows and on 319 of 338 in 45 more draws, 91 of the 95 windows where the moved M5 straps meet a macro among them; clean (metal traced to the cells' pins) | R5, D19 to D63 |
-| hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | R5, view checks |
-| power, workload at TT | none | 236.0 mW (estimate, release 1.0: 207 mW) | R5 |
+| LANES, tile rates, split latency | 16; 4, 4 and 8 cycles; at most 10 | 16; 4.0, 4.0 and 7.23 cycles (4.0, 4.0 and 7.18 with `CACHE_OFF`); 8 | R6 bench |
+| bench, coverage, mutants, gate simulation | pass; coverage at least 90%, mutants 85% and 70% | all 12 runs pass, `reset_core` with the resets after a write's acknowledge; lines 99.8%, branches 99.5%; mutants 96.7% and 100%; every run on both netlists from four starts | R6 |
+| planted faults: one more command after a register request; the register port's repair taken out | caught | the first by the directed run's register-write check, in sign-off's fault check and at all 33 periods of `make bench-sweep`; the second by `reset_core` in sign-off's fault check and by `make bench-reset-ack` | R6, B2, E2 |
+| equivalence of the final netlist with the patched copy's RTL | proven | equivalent (sign-off's check, and the project's own proof) | R6, CI |
+| scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | R6, own checks |
+| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R6's 68 windows. Release 1.2's T3 also on R5's 68 and on 319 of 338 in 45 more draws, 91 of the 95 windows where the moved M5 straps meet a macro among them (the ECO's windows: record E2); clean (metal traced to the cells' pins) | R6, R5, D19 to D63 |
+| hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | R6, view checks |
+| power, workload at TT | none | 236.0 mW (estimate, release 1.0: 207 mW) | R6 |
 | worst fanout | none set | 64 sinks on a signal net, 62 on a clock net | T3, `make worst-fanout` |
 
 ## Building and testing
@@ -166,15 +193,16 @@ mutant and coverage checks on the RTL, the flow at full size through detailed ro
 with each stage's figures held to `tb/pending`, the cell list at every stage and
 the planned size at placement, the floorplan and scan targets, the early sign-off run
 on the placed block, the scan shift, the reset check and the clock check on the routed block, the
-equivalence proofs of the synthesized and the final netlist, and release 1.1: the
+equivalence proofs of the synthesized and the final netlist, and release 1.1.1: the
 patched model's tests and bench, the ECO on the routed database with its gates and
 scan shift, and its equivalence proof, after the same proof has failed on release
 1.0's netlist. Beside all of that, in a make of its own on 6 threads, it runs release
-1.2: the 1.60 GHz grade's flow through detailed routing with its gates, its early
-sign-off run, its pin order against release 1.0's, and the proof of its final netlist
-against release 1.1's RTL. It took 25 minutes on a clean clone of 3107e02 with nothing
-else running (run CI8), and 32 minutes on one of 09766f9 beside a layout build of the
-grade and three DRC runs (run CI7). Other targets:
+1.2.1: the 1.60 GHz grade's flow through detailed routing with its gates, the register
+port's ECO on it with its gates, its early sign-off run, its pin order against release
+1.0's, and the proof of its final netlist against the patched copy's RTL. It took 31
+minutes on a clean clone of 531e3b3 beside the grade's sign-off run of R6 and up to five
+DRC runs (run CI9). Release 1.2's CI took 25 minutes on a clean clone of 3107e02 with
+nothing else running (run CI8). Other targets:
 
 | target | what it does |
 |---|---|
@@ -185,11 +213,11 @@ grade and three DRC runs (run CI7). Other targets:
 | `make views` | hand-off views of releases 1.0, 1.1 and 1.2: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make check-views` | the partition's checks of the views |
 | `make signoff` | releases 1.0, 1.1 and 1.2 from a clean checkout, their databases held to `runs/release_digests.sha256`, then for each the sign-off command, the own checks and the view checks, one sign-off run at a time (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
-| `make eco` | release 1.1: the patches of `eco/` on a copy, and the ECO on release 1.0's routed database, to GDS in `build/eco/flow` |
+| `make eco` | release 1.1.1: the patches of `eco/` on a copy, and the ECO (`CACHE_OFF` and the register port's repair) on release 1.0's routed database, to GDS in `build/eco/flow` |
 | `make eco-views`, `make eco-check-views` | release 1.1's hand-off views in `build/eco/views`, and their checks (`make views` builds them too) |
 | `make eco-equiv`, `make eco-own-checks`, `make eco-signoff` | the ECO netlist proven equal to the patched RTL; the own checks and the whole sign-off of the ECO |
-| `make fast`, `make fast-picture` | release 1.2: release 1.1's RTL synthesized and laid out at 625 ps with the plan of `mk/fast.mk`, to GDS in `build/fast/flow`, and its picture |
-| `make fast-gates`, `make fast-own-checks`, `make fast-equiv` | the grade's flow gates, cell list and floorplan targets; its own checks at its skew budget; its final netlist proven equal to release 1.1's RTL |
+| `make fast`, `make fast-picture` | release 1.2.1: release 1.1's RTL synthesized and laid out at 625 ps with the plan of `mk/fast.mk` in `build/fast/flow` (layout T3), and the register port's ECO on it, to GDS in `build/fast/eco/flow`; the picture is T3's |
+| `make fast-gates`, `make fast-own-checks`, `make fast-equiv` | the grade's flow and ECO gates, cell list and floorplan targets; its own checks at its skew budget; its final netlist proven equal to the patched copy's RTL |
 | `make fast-views`, `make fast-check-views`, `make fast-signoff` | the grade's hand-off views and their checks, and its whole sign-off |
 | `make own-checks` | scan shift, control outputs after reset, clock skew, insertion delay and the macro clock offset |
 | `make own-macro-estimate`, `make fast-macro-estimate` | the macro paths of release 1.0 and of the grade with the macro views scaled to SS and FF like the kit's flop (an estimate, outside CI; `make signoff` runs the grade's, runs M1 and T3) |
@@ -199,6 +227,7 @@ grade and three DRC runs (run CI7). Other targets:
 | `make unit`, `make unit-leaf` | unit testbenches of the datapath and the leaf modules |
 | `make sim` | the top-level testbench runs in the simulator, release 1.0's on `rtl/` and `tb/` and all twelve of release 1.1 on the patched copy |
 | `make bench-sweep` | the directed run at every `clk` period from 600 to 760 ps on both releases, clean and with the planted fault of the register write's hold (outside CI, record B2) |
+| `make bench-reset-ack` | the core resets after and around a register write's acknowledge at 600, 625 and 714 ps, on the patched copy and on one without `eco/reg_ack.patch`, which must fail them (outside CI, record E2) |
 
 Runs repeat exactly only at the same thread count of the flow. R1 ran as
 `make signoff THREADS=8 FLOW_THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone with an
@@ -246,6 +275,14 @@ With a row in `tb/pending`, the one list of open items:
 
 Also open, without a row:
 
+- **Release 1.0 keeps the register port's fault.** A core reset just after a write's
+  acknowledge can make its core perform the write again (Status). Its RTL and database
+  stay as released, its bench has no run of the new resets, and `make bench-reset-ack`
+  shows the fault on the RTL without the repair. Releases 1.1.1 and 1.2.1 carry the
+  repair.
+- **The bench's 625 ps is 626 ps.** The testbench rounds half the `clk` period to 1 ps,
+  so the grade's runs, `make bench-sweep` and `make bench-reset-ack` run at 626 ps
+  where they name 625.
 - **The grade's placement figure is fragile.** Placement repair with 10 ps in hand
   ends T3's placement at +11.0 ps by ideal clocks, but the same repair with 15 ps gave
   -62.6 ps on the metadata controller's population counts (record T3). The flow gate
@@ -298,6 +335,7 @@ relies on them.
 | 1.0.1 | d1678aa | 8f6ea4e | R1 (`--release`), S10, D1 to D8 | R1: SIGNOFF PASS under the release bars, own and view checks pass |
 | 1.1 | 1162168 | 0cac42a | E1 (`--record`), R2 (`--release`) | R2: SIGNOFF PASS under the release bars on both configurations, own and view checks pass on both |
 | 1.2 | d493f23 | 5bff782 | T3, F3 (`--record`), R4, R4b and R5 (`--release`), D19 to D63 | R5, on 993e97b: SIGNOFF PASS on 1.0, 1.1 and 1.2 in one run, own and view checks and the macro estimate pass on all three, digests match. R4 (figures first given in 2b92ab8): the same on 1.0 and 1.1, the grade's sign-off killed for memory; R4b: SIGNOFF PASS on the grade |
+| 1.1.1 and 1.2.1 | 531e3b3 | the commit that adds record R6 | E2, R6 (`--release`) | R6: SIGNOFF PASS on 1.0, 1.1.1 and 1.2.1 in one run, own and view checks and the macro estimate pass on all three, digests match |
 
 Release 1.0.1 changes no RTL, constraint or layout script. It derives the skew budget
 from the planned tree (own clock check), doubles the sign-off command's time-outs for
@@ -317,6 +355,14 @@ and 1.1 byte for byte as they were (`runs/release_digests.sha256`, checked by
 B2, which all three releases are signed off with. Later commits add documents,
 records, the DRC window script and script tests, and run `make signoff`'s three
 sign-off runs one after another (993e97b, the commit of run R5).
+
+Releases 1.1.1 and 1.2.1 add the register port's repair, `eco/reg_ack.patch`, as an ECO
+on each of the two routed databases (`flow/eco_reg_ack.tcl`, record E2). Release
+1.1.1's ECO makes release 1.1's edits and then the repair on release 1.0's database.
+Release 1.2.1 builds T3 as release 1.2 did, from `rtl/` with `eco/rtl.patch` alone, and
+makes the repair on it in `build/fast/eco`. Release 1.0's and T3's files are unchanged,
+and `runs/release_digests.sha256` adds the grade's ECO database. Release 1.0 is not
+repaired.
 
 A release contains:
 
