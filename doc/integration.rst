@@ -171,10 +171,10 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``. The control hub raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them
 until ``reg_ack`` rises. It then lowers ``reg_req``, the block lowers ``reg_ack``, and
-the next request may start once ``reg_ack`` is 0. A read is answered within four
-``reg_clk`` edges. A write
-waits for the tiles already accepted to finish, so its acknowledge can take many
-``clk`` cycles and stalls while ``pk_out_ready`` or ``pl_out_ready`` is held at 0.
+the next request may start once ``reg_ack`` is 0. A read is answered within a few
+``reg_clk`` edges, as the interface gives. A write waits for the tiles already accepted
+to finish, so its acknowledge can take many ``clk`` cycles and stalls while
+``pk_out_ready`` or ``pl_out_ready`` is held at 0.
 
 The registers are programmed in this order:
 
