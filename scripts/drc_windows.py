@@ -183,6 +183,123 @@ def strap_targets(def_path, lef_dir, pitch, columns, grid_rows, offset, strap_pi
     return die, dict(targets), len(straps)
 
 
+def read_def_layout(path):
+    """Units, die, placed cells and each signal net's wiring of a DEF. A cell maps to
+    its master and placement; a net to the set of its wiring statements, each the
+    layer, the points (with '*' resolved) and the via or rectangle it ends on."""
+    units = die = None
+    cells = {}
+    nets = {}
+    section = net = None
+    statements = None
+    with open(path, encoding="utf-8") as stream:
+        for line in stream:
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    die = [int(word) for word in re.findall(r"-?\d+", line)][:4]
+                elif line.startswith(("COMPONENTS ", "NETS ")):
+                    section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                if line.split()[1] != section:
+                    raise ValueError(f"{path}: {line.strip()} inside {section}")
+                section = None
+                continue
+            if section == "COMPONENTS":
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match:
+                    name, master, x, y, orientation = match.groups()
+                    cells[name] = (master, int(x), int(y), orientation)
+                elif re.match(r"\s*- ", line):
+                    raise ValueError(f"{path}: unparsed component line: {line.strip()}")
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                net = match.group(1)
+                statements = nets.setdefault(net, set())
+            words = line.replace(";", " ").split()
+            for start in [index for index, word in enumerate(words) if word in ("ROUTED", "FIXED", "COVER", "NEW")]:
+                end = next((index for index in range(start + 1, len(words)) if words[index] in ("NEW", "+")),
+                           len(words))
+                statements.add(parse_wiring(words[start + 1:end], path, net))
+    if units is None or die is None:
+        raise ValueError(f"{path}: no UNITS or DIEAREA")
+    if not cells or not nets:
+        raise ValueError(f"{path}: no COMPONENTS or no NETS")
+    return units, die, cells, nets
+
+
+def parse_wiring(words, path, net):
+    """One wiring statement: layer, then points, a via or a rectangle."""
+    if not words:
+        raise ValueError(f"{path}: net {net} has an empty wiring statement")
+    layer, rest = words[0], words[1:]
+    points, ending = [], []
+    index = 0
+    while index < len(rest):
+        word = rest[index]
+        if word == "(":
+            close = rest.index(")", index)
+            group = rest[index + 1:close]
+            if len(group) in (2, 3):
+                last = points[-1] if points else None
+                x = last[0] if group[0] == "*" else int(group[0])
+                y = last[1] if group[1] == "*" else int(group[1])
+                points.append((x, y))
+            elif len(group) == 4 and ending == ["RECT"]:
+                ending.append(tuple(int(value) for value in group))
+            else:
+                raise ValueError(f"{path}: net {net}: unparsed wiring ( {' '.join(group)} )")
+            index = close + 1
+        elif word in ("MASK", "TAPER", "TAPERRULE", "STYLE"):
+            index += 1 if word == "TAPER" else 2
+        elif re.fullmatch(r"-?\d+", word) and not points:
+            index += 1
+        else:
+            ending.append(word)
+            index += 1
+    if not points:
+        raise ValueError(f"{path}: net {net}: a wiring statement without a point")
+    return layer, tuple(points), tuple(ending)
+
+
+def eco_targets(start_def, eco_def, pitch, columns, grid_rows):
+    """Windows that an ECO's changes reach: the wires and vias of every net whose
+    wiring differs from the start's or is new, and every cell that is new or moved,
+    resized or turned. Cells that the start has and the ECO not are counted."""
+    start_units, start_die, start_cells, start_nets = read_def_layout(start_def)
+    units, die, cells, nets = read_def_layout(eco_def)
+    if (start_units, start_die) != (units, die):
+        raise ValueError(f"{eco_def}: units or die differ from {start_def}")
+    scale = 1.0 / units
+    targets = collections.defaultdict(list)
+    changed_nets = sorted(name for name, wiring in nets.items() if start_nets.get(name) != wiring and wiring)
+    for name in changed_nets:
+        for layer, points, ending in nets[name]:
+            for first, second in zip(points, points[1:] or points):
+                box = (min(first[0], second[0]) * scale, min(first[1], second[1]) * scale,
+                       max(first[0], second[0]) * scale, max(first[1], second[1]) * scale)
+                for cell in reached(box, pitch, columns, grid_rows):
+                    if ("net", name) not in targets[cell]:
+                        targets[cell].append(("net", name))
+    changed_cells = sorted(name for name, place in cells.items() if start_cells.get(name) != place)
+    for name in changed_cells:
+        master, x, y, _ = cells[name]
+        for cell in reached((x * scale, y * scale, x * scale, y * scale), pitch, columns, grid_rows):
+            targets[cell].append(("cell", f"{name} ({master})"))
+    removed = sorted(set(start_cells) - set(cells))
+    return [value * scale for value in die], dict(targets), changed_nets, changed_cells, removed
+
+
+def reached(box, pitch, columns, grid_rows):
+    """Grid windows that a box touches, a box of no width included."""
+    first = (min(max(int(box[0] // pitch[0]), 0), columns - 1), min(max(int(box[1] // pitch[1]), 0), grid_rows - 1))
+    last = (min(max(int(box[2] // pitch[0]), 0), columns - 1), min(max(int(box[3] // pitch[1]), 0), grid_rows - 1))
+    return [(column, row) for column in range(first[0], last[0] + 1) for row in range(first[1], last[1] + 1)]
+
+
 def earlier_map(path, columns, grid_rows):
     """Squares marked covered in the map of an earlier output of this script,
     also where that output stands indented in a record."""
@@ -215,11 +332,15 @@ def main():
     parser.add_argument("--pin-channel", type=float, default=5.0, help="um")
     parser.add_argument("--edge-gap", type=float, default=2.0,
                         help="a strap closer than this to a macro's outline meets its edge, um")
+    parser.add_argument("--targets-from-eco", nargs=2, type=Path, metavar=("START_DEF", "ECO_DEF"),
+                        help="list the windows that an ECO's rerouted nets and new or changed cells reach")
     parser.add_argument("--earlier", action="append", default=[], metavar="NAME=OUTPUT",
                         help="count the windows that an earlier output's map shows covered, as NAME")
     args = parser.parse_args()
-    if not args.runs and not args.targets_from_def:
-        parser.error("give runs, --targets-from-def or both")
+    if not args.runs and not args.targets_from_def and not args.targets_from_eco:
+        parser.error("give runs, --targets-from-def, --targets-from-eco or runs with one of them")
+    if args.targets_from_def and args.targets_from_eco:
+        parser.error("give --targets-from-def or --targets-from-eco, not both")
     if args.earlier and not args.runs:
         parser.error("--earlier needs runs")
     if args.targets_from_def and not args.lef_dir:
@@ -248,6 +369,21 @@ def main():
             sys.exit(2)
         if not targets:
             print(f"drc windows: none of the {strap_count} core M5 straps meets a macro", file=sys.stderr)
+            sys.exit(2)
+
+    eco = None
+    if args.targets_from_eco:
+        try:
+            die, targets, *eco = eco_targets(*args.targets_from_eco, pitch, columns, grid_rows)
+        except (OSError, ValueError) as error:
+            print(f"drc windows: {error}", file=sys.stderr)
+            sys.exit(2)
+        if any(abs(given - read) > 0.001 for given, read in zip((0, 0, *args.die), die)):
+            print(f"drc windows: the DEF's die {die} is not the {args.die[0]:g} x {args.die[1]:g} um given",
+                  file=sys.stderr)
+            sys.exit(2)
+        if not targets:
+            print("drc windows: the ECO's DEF has no net or cell that differs from the start's", file=sys.stderr)
             sys.exit(2)
 
     covered = collections.defaultdict(set)
@@ -301,7 +437,25 @@ def main():
         print(f"covered by at least one run: {len(covered)} of {args.windows} windows "
               f"({100 * len(covered) / args.windows:.0f}%)")
 
-    if targets:
+    if eco:
+        changed_nets, changed_cells, removed = eco
+        print(f"ECO: {len(changed_nets)} nets with new wiring, {len(changed_cells)} cells new or changed, "
+              f"{len(removed)} removed")
+        print(f"target windows: {len(targets)}, covered {sum(cell in covered for cell in targets)}")
+        print(f"{'column':>6} {'row':>4} {'x (um)':>15} {'y (um)':>15}  {'drawn by':<12} holds")
+        for column, row in sorted(targets):
+            found = targets[column, row]
+            net_names = [name for kind, name in found if kind == "net"]
+            cell_names = [name for kind, name in found if kind == "cell"]
+            parts = []
+            if net_names:
+                parts.append(f"{len(net_names)} nets ({', '.join(net_names[:3])}{', ...' if len(net_names) > 3 else ''})")
+            if cell_names:
+                parts.append(f"{len(cell_names)} cells ({', '.join(cell_names[:2])}{', ...' if len(cell_names) > 2 else ''})")
+            print(f"{column:>6} {row:>4} {column * pitch[0]:>7.2f}-{(column + 1) * pitch[0]:<7.2f} "
+                  f"{row * pitch[1]:>7.2f}-{(row + 1) * pitch[1]:<7.2f}  "
+                  f"{','.join(sorted(covered.get((column, row), ()))) or '-':<12} {'; '.join(parts)}")
+    elif targets:
         print(f"target windows: {len(targets)}, covered {sum(cell in covered for cell in targets)}")
         print(f"{'column':>6} {'row':>4} {'x (um)':>15} {'y (um)':>15}  {'drawn by':<12} meets")
         for column, row in sorted(targets):

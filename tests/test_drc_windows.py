@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs scripts/drc_windows.py --targets-from-def on a small DEF and LEF made here."""
+"""Runs scripts/drc_windows.py --targets-from-def and --targets-from-eco on small DEFs and a LEF made here."""
 
 import pathlib
 import re
@@ -210,6 +210,109 @@ class EarlierMap(unittest.TestCase):
                                               f"NEW={pathlib.Path(self.folder.name) / 'run'}"))
         self.assertEqual(result.returncode, 2)
         self.assertIn("0 maps", result.stderr)
+
+
+# An ECO's start and result on the 40 um die: net n1 keeps its wiring, n2 is
+# rerouted from (0, 0) up through (0, 1) and across into (1, 1), n3 is new and
+# ends on a via in (3, 3), and cell u_new is added in (2, 2).
+ECO_START = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 40000 40000 ) ;
+COMPONENTS 2 ;
+    - u_a INVx1_ASAP7_75t_R + PLACED ( 2000 2000 ) N ;
+    - u_b INVx1_ASAP7_75t_R + PLACED ( 32000 2000 ) FS ;
+END COMPONENTS
+NETS 2 ;
+    - n1 ( u_a Y ) ( u_b A ) + USE SIGNAL
+      + ROUTED M2 ( 2000 2100 ) ( 32000 * )
+      NEW M1 ( 2000 2100 ) VIA12 ;
+    - n2 ( u_b Y ) ( u_a A ) + USE SIGNAL
+      + ROUTED M3 ( 5000 2000 ) ( * 8000 ) ;
+END NETS
+END DESIGN
+"""
+
+ECO_RESULT = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 40000 40000 ) ;
+COMPONENTS 3 ;
+    - u_b INVx1_ASAP7_75t_R + PLACED ( 32000 2000 ) FS ;
+    - u_a INVx1_ASAP7_75t_R + PLACED ( 2000 2000 ) N ;
+    - u_new BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 25000 25000 ) N ;
+END COMPONENTS
+NETS 3 ;
+    - n1 ( u_a Y ) ( u_b A ) + USE SIGNAL
+      + ROUTED M1 ( 2000 2100 ) VIA12
+      NEW M2 ( 2000 2100 ) ( 32000 * ) ;
+    - n2 ( u_b Y ) ( u_a A ) + USE SIGNAL
+      + ROUTED M3 ( 5000 2000 ) ( * 15000 )
+      NEW M4 ( 5000 15000 ) ( 12000 * )
+      NEW M4 ( 12000 15000 ) RECT ( -20 -10 20 10 ) ;
+    - n3 ( u_new Y ) + USE SIGNAL
+      + ROUTED M2 ( 35000 35000 ) VIA23 ;
+END NETS
+END DESIGN
+"""
+
+
+def run_eco(folder, start=ECO_START, result=ECO_RESULT, die=("40", "40"), windows="16"):
+    folder = pathlib.Path(folder)
+    (folder / "start.def").write_text(start)
+    (folder / "eco.def").write_text(result)
+    command = [sys.executable, str(SCRIPT), "--die", *die, "--windows", windows, "--window", "10",
+               "--targets-from-eco", str(folder / "start.def"), str(folder / "eco.def")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+class TargetsFromEco(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def test_rerouted_and_new_nets_and_new_cells(self):
+        result = run_eco(self.folder.name)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual(targets(result.stdout), {(0, 0), (0, 1), (1, 1), (2, 2), (3, 3)})
+        self.assertIn("ECO: 2 nets with new wiring, 1 cells new or changed, 0 removed", result.stdout)
+        self.assertNotIn("n1", result.stdout)
+        self.assertRegex(result.stdout, r"\n\s+2\s+2\s.*1 cells \(u_new \(BUFx2_ASAP7_75t_R\)\)")
+
+    def test_moved_cell_and_removed_cell(self):
+        moved = ECO_RESULT.replace("( 32000 2000 ) FS", "( 32000 12000 ) FS")
+        moved = moved.replace("    - u_a INVx1_ASAP7_75t_R + PLACED ( 2000 2000 ) N ;\n", "")
+        result = run_eco(self.folder.name, result=moved)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn((3, 1), targets(result.stdout))
+        self.assertIn("2 cells new or changed, 1 removed", result.stdout)
+
+    def test_no_change_fails(self):
+        result = run_eco(self.folder.name, result=ECO_START)
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("no net or cell that differs", result.stderr)
+
+    def test_unparsed_wiring_fails(self):
+        result = run_eco(self.folder.name, result=ECO_RESULT.replace("( 35000 35000 )", "( 35000 35000 7 9 1 )"))
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("unparsed wiring", result.stderr)
+
+    def test_other_die_fails(self):
+        result = run_eco(self.folder.name, result=ECO_RESULT.replace("( 40000 40000 )", "( 40000 50000 )"))
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("die differ", result.stderr)
+
+    def test_both_target_modes_fail(self):
+        folder = pathlib.Path(self.folder.name)
+        run_eco(folder)
+        command = [sys.executable, str(SCRIPT), "--die", "40", "40", "--windows", "16", "--window", "10",
+                   "--targets-from-eco", str(folder / "start.def"), str(folder / "eco.def"),
+                   "--targets-from-def", str(folder / "start.def"), "--lef-dir", str(folder)]
+        result = subprocess.run(command, capture_output=True, text=True)
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("not both", result.stderr)
 
 
 if __name__ == "__main__":
