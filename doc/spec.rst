@@ -1190,6 +1190,12 @@ macro figures.
      - +49.1
      - +29.3
      - +64.7
+   * - Worst setup slack at SS, release 1.2.1 at 625 ps (T3 with the register port's ECO, run R6)
+     - +28.1
+     - +308.8
+     - +49.1
+     - +30.4
+     - +63.6
 
 The register port keeps its 4 ns clock and 2 ns outside, so its budgets and its slack
 (+1,527.9 ps in and +1,381.8 ps out in run B1) do not move. The crossings lose 89 ps of

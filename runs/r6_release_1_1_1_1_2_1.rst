@@ -106,6 +106,32 @@ The grade's worst shift setup path is now the request's crossing into its synchr
 and whose net the ECO rerouted. It keeps 371.7 ps of its 625 ps bound. Every other
 worst path is the one R5 reported.
 
+Path groups of release 1.2.1
+----------------------------
+
+Read after the run by ``scripts/path_groups.py`` from R6's own timing table of the grade
+(``timing/func/SS/sta.tsv`` of its ``dsplane_fast`` folder, kept in the run's build):
+
+.. code-block:: text
+
+   group                        ends  slack_ps  worst path
+   register to register        52415      28.1  u_split_path.u_xbar.quad_high[21]$_DFF_P_/QN -> u_split_path.u_xbar.zmax[1]$_DFFE_PP_/D
+   macro output to register     1132     308.8  u_meta_ctrl.u_stencil_table.u_ram/rd_out[20] -> u_meta_ctrl.u_stencil_table.rdata[20]$_DFF_P_/D
+   register to macro input      1424      49.1  u_meta_ctrl.walk_index[3]$_SDFFE_PP0P_/QN -> u_meta_ctrl.u_stencil_table.u_ram/addr_in[6]
+   west input                   1354      30.4  pl_out_ready -> u_line_fifo.space[3]$_SDFF_PP1_/D
+   west output                  1324      63.6  u_beat_fifo.out_data[13]$_DFF_P_/QN -> pk_out_data[13]
+   register port input            40    1325.9  reg_req -> u_reg_port.request$_SDFFE_PP0P_/D
+   register port output           33    1276.2  u_reg_reset.second_stage$_DFF_P_/QN -> reg_ack
+   crossing                      150     371.7  u_reg_port.request$_SDFFE_PP0P_/QN -> u_reg_port.u_req_sync.first_stage$_DFF_P_/D
+   reset input                     2      78.9  rst_n -> u_core_reset.first_stage$_DFF_P_/D
+   scan port                      32      59.7  scan_in[5] -> return_data[56]$_DFF_P_/SI
+
+Against release 1.2 (R5), the register port loses 85.1 ps in, now into ``request``
+through the repair's gates, and 70.7 ps out, now to ``reg_ack`` through its gate, and
+keeps over 1.2 ns each way. The west ports move by 1.1 ps (+30.4 in, +63.6 out; 1.2:
++29.3 and +64.7) and the resets by 1.1 ps (+78.9; 1.2: +77.8). The other groups are
+unchanged.
+
 What failed or went unchecked
 -----------------------------
 
@@ -114,5 +140,6 @@ What failed or went unchecked
   simulation and mutants repeat it.
 - The memory samples are of the whole machine, not of R6 alone, though nothing else
   heavy ran during release 1.0's sign-off, when they peaked.
-- The register port's and the west ports' figures by path group, given for release 1.2
-  in the README, were not worked out again for release 1.2.1.
+- The register port's and the west ports' figures by path group were not worked out
+  during the run. They were read from its timing table afterwards (Path groups of
+  release 1.2.1).

@@ -157,10 +157,10 @@ are release 1.2's, from T3 before the ECO.
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 625 ps, WNS and TNS 0 | +28.1 ps, TNS 0; +115.3 ps at TT, +160.8 ps at FF (1.2: +28.1, +115.7, +160.0) | R6 |
 | hold at SS, TT and FF, 8 ps uncertainty | at least 0 | +20.4 ps at SS, +10.9 ps at TT, +6.5 ps at FF, TNS 0 | R6 |
-| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +371.7 ps at SS (the request's crossing, 1.2: +384.5), hold +6.5 ps at FF; the register port +1,411.0 ps in, +1,346.9 ps out (1.2) | R6, R5 |
-| west ports, 250 ps outside (40%) | at least 0 | +29.3 ps in (`pl_out_ready`), +64.7 ps out | R5 |
-| crossings and asynchronous inputs | one core period, 625 ps | +371.7 ps on the crossings, from `request` to its synchronizer, which the ECO's inverter loads (1.2: +384.5); +77.8 ps on the resets (1.2) | R6, R5 |
-| worst path by budget group | at least 0 | register to register +28.1, macro output +308.8, to macro input +49.1 ps | R5, `scripts/path_groups.py` |
+| scan shift mode, 100 MHz; register clock, 250 MHz | at least 0 | shift setup +371.7 ps at SS (the request's crossing, 1.2: +384.5), hold +6.5 ps at FF; the register port +1,325.9 ps in, +1,276.2 ps out, through the ECO's gates (1.2: +1,411.0, +1,346.9) | R6, `scripts/path_groups.py` |
+| west ports, 250 ps outside (40%) | at least 0 | +30.4 ps in (`pl_out_ready`), +63.6 ps out (1.2: +29.3, +64.7) | R6, `scripts/path_groups.py` |
+| crossings and asynchronous inputs | one core period, 625 ps | +371.7 ps on the crossings, from `request` to its synchronizer, which the ECO's inverter loads (1.2: +384.5); +78.9 ps on the resets (1.2: +77.8) | R6 |
+| worst path by budget group | at least 0 | register to register +28.1, macro output +308.8, to macro input +49.1 ps (as 1.2) | R6, `scripts/path_groups.py` |
 | macro paths with SS and FF views estimated from the kit's flop | at least 0 (own estimate check) | +15.8 ps into the macros and +190.4 ps out of them at SS; hold +29.8 and +95.4 ps at FF | R6, `make fast-macro-estimate` |
 | placement, ideal clocks | WNS at least 0 | +11.0 ps, TNS 0 | T3, flow gate |
 | port registers against their mean clock | within 30 ps (sign-off: 31.25) | 9.0 ps at SS | T3, own check |
