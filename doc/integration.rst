@@ -249,15 +249,19 @@ netlist the block draws 207 mW at TT, 167 mW of it in the macros' typical views
 Hand-off views
 --------------
 
-Release 1.1 is the one handed off at 1.40 GHz, and release 1.2 at 1.60 GHz (see
-below). ``make views`` builds 1.1's views from the ECO database under
+Release 1.1.1 is the one handed off at 1.40 GHz, and release 1.2.1 at 1.60 GHz (see
+below). ``make views`` builds 1.1.1's views from the ECO database under
 ``build/eco/views``, release 1.0's from the flow's database under ``build/views``, and
-1.2's under ``build/fast/views``. ``make eco-check-views`` and ``make check-views`` check each set as
-the partition uses it, and both run in ``make signoff``. The ECO moves no pin and
-changes no port, so the 1.1 views drop into a partition built against 1.0's. The
-view checks' flat timing of all 10,304 port arcs differs from 1.0's by 1.6 ps at most
-at SS and 0.7 ps at FF (``reg_rdata[17]``), because only the register port's core
-logic and the metadata controller's tag compare changed inside (run E1's database).
+1.2.1's under ``build/fast/views``. ``make eco-check-views``, ``make check-views`` and
+``make fast-check-views`` check each set as the partition uses it, and all three run in
+``make signoff``. The ECO moves no pin and changes no port, so the 1.1.1 views drop into
+a partition built against 1.0's. Their timing differs from 1.0's at the register port,
+whose repair gates ``request`` and ``reg_ack``: in the view checks' flat timing,
+``reg_req`` asks up to 87.6 ps more setup and 57.2 ps less hold at SS (28.0 and 26.5 ps
+at FF), and ``reg_ack`` comes up to 42.4 ps later at its earliest at SS (20.0 ps at
+FF). Every other of the 10,304 port arcs differs by 4.2 ps at most at SS and 1.9 ps at
+FF (``pk_out_data[171]``, next to nets that the ECO rerouted). These are run R6's
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +343,10 @@ The 1.60 GHz grade
 Release 1.2 is the same block at 1.60 GHz (625 ps at SS), with release 1.1's function,
 laid out afresh in release 1.0's outline with the same pins in the same order, so it
 takes the same place in the partition's floorplan. The sign-off command's frozen check
-holds its ports, pin shapes, pin order and outline to release 1.0's. ``make views``
-builds its views under ``build/fast/views`` (``make fast-views``), and
+holds its ports, pin shapes, pin order and outline to release 1.0's. Release 1.2.1 is
+release 1.2 with the register port's repair, an ECO that moves no cell, and is the
+grade that is handed off. ``make views`` builds its views under ``build/fast/views``
+(``make fast-views``), and
 ``make fast-check-views`` checks them as for the other releases. Its SDC files take
 625 ps as their default period, so the partition reads them as they are.
 
@@ -350,16 +356,16 @@ Port timing
 The west ports keep 40% of the core period outside, which is 250 ps at 625 ps, with
 the same loads and driving cell. The register port keeps its 2 ns and its 4 ns clock.
 
-The views' flat timing of the grade differs from release 1.1's, because every cell of
+The views' flat timing of the grade differs from release 1.1.1's, because every cell of
 the grade was placed and sized anew. The table gives, for each west group and the
 register port, the most setup and hold that the block asks at its inputs and the
 latest and earliest clock to output, counted from the clock pin (the view checks'
-flat timing of the grade's database, T3, and of release 1.1's, E1).
+flat timing of release 1.1.1's and release 1.2.1's databases, run R6).
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports (ps, release 1.1 and the grade)
+   * - Ports (ps, releases 1.1.1 and 1.2.1)
      - Setup at SS, most
      - Hold at FF, most
      - Clock to output at SS, latest
@@ -370,7 +376,7 @@ flat timing of the grade's database, T3, and of release 1.1's, E1).
      - 539.3, 512.7
      - 287.2, 268.8
    * - ``pl_out_*``
-     - 46.8, 13.1
+     - 46.8, 13.0
      - 152.1, 148.7
      - 638.4, 579.8
      - 246.5, 231.4
@@ -391,28 +397,28 @@ flat timing of the grade's database, T3, and of release 1.1's, E1).
      - 276.5, 264.1
    * - ``pl_in_*``
      - 4.9, 20.4
-     - 157.2, 140.5
+     - 157.1, 140.5
      - 564.9, 530.5
      - 279.7, 274.3
    * - ``pk_out_*``
-     - 38.9, 19.5
+     - 38.9, 19.4
      - 146.1, 135.0
-     - 639.6, 589.7
+     - 639.7, 589.8
      - 243.2, 225.0
    * - ``reg_*``
-     - 213.6, 307.9
-     - 31.2, 75.6
-     - 649.1, 689.8
+     - 290.4, 405.1
+     - 31.8, 75.6
+     - 649.2, 761.4
      - 195.4, 199.1
 
-The grade's latest west outputs come 26 to 68 ps sooner at SS. Its west inputs ask up
+The grade's latest west outputs come 27 to 68 ps sooner at SS. Its west inputs ask up
 to 34 ps less setup, except the plane response and the L2 slice's data input, which ask
 14 and 16 ps more (-34.2 and 20.4 ps, both well inside the 250 ps outside the block).
 The hold that the west inputs ask at FF is 3 to 17 ps less, and the earliest west
 output at FF comes up to 22 ps sooner (``pk_cmd_ready``), which the L2 slice's own hold
-must allow for. The register port asks 94 ps more setup and 44 ps more hold, and
-``reg_ack`` comes 41 ps later at SS (689.8 ps), all well inside its 2 ns budgets on the
-4 ns clock.
+must allow for. The register port asks 115 ps more setup and 44 ps more hold, and its
+latest output, ``reg_ack``, comes 112 ps later at SS (761.4 ps against ``reg_rdata[8]``'s
+649.2 ps in release 1.1.1), all well inside its 2 ns budgets on the 4 ns clock.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -210,11 +210,11 @@ nothing else running (run CI8). Other targets:
 | `make place` | floorplan, pins, macros, grid, scan swap and stitching, placement |
 | `make final` | clock tree, hold repair, routing, fill, final database |
 | `make gds` | the merged GDS and the layout pictures |
-| `make views` | hand-off views of releases 1.0, 1.1 and 1.2: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of releases 1.0, 1.1.1 and 1.2.1: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make check-views` | the partition's checks of the views |
-| `make signoff` | releases 1.0, 1.1 and 1.2 from a clean checkout, their databases held to `runs/release_digests.sha256`, then for each the sign-off command, the own checks and the view checks, one sign-off run at a time (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | releases 1.0, 1.1.1 and 1.2.1 from a clean checkout, their databases held to `runs/release_digests.sha256`, then for each the sign-off command, the own checks and the view checks, one sign-off run at a time (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make eco` | release 1.1.1: the patches of `eco/` on a copy, and the ECO (`CACHE_OFF` and the register port's repair) on release 1.0's routed database, to GDS in `build/eco/flow` |
-| `make eco-views`, `make eco-check-views` | release 1.1's hand-off views in `build/eco/views`, and their checks (`make views` builds them too) |
+| `make eco-views`, `make eco-check-views` | release 1.1.1's hand-off views in `build/eco/views`, and their checks (`make views` builds them too) |
 | `make eco-equiv`, `make eco-own-checks`, `make eco-signoff` | the ECO netlist proven equal to the patched RTL; the own checks and the whole sign-off of the ECO |
 | `make fast`, `make fast-picture` | release 1.2.1: release 1.1's RTL synthesized and laid out at 625 ps with the plan of `mk/fast.mk` in `build/fast/flow` (layout T3), and the register port's ECO on it, to GDS in `build/fast/eco/flow`; the picture is T3's |
 | `make fast-gates`, `make fast-own-checks`, `make fast-equiv` | the grade's flow and ECO gates, cell list and floorplan targets; its own checks at its skew budget; its final netlist proven equal to the patched copy's RTL |
