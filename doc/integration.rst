@@ -445,6 +445,10 @@ Known limits
   budget derived from the planned tree (52.5 ps at SS, 35 ps at FF), but over the 30 ps
   that the plan first allocated. The port registers stay within 30 ps of their mean
   clock (15.5 ps at SS in S8).
+- Hold inside the block is met with little to spare at FF: the worst hold slack is
+  +6.6 ps in releases 1.0 and 1.1.1 and +6.5 ps in release 1.2.1, after 8 ps of
+  uncertainty (run R6). The block was timed alone, so the partition's flat timing with
+  the block's netlist and SPEF is what confirms hold once the block is placed in it.
 - The sign-off DRC draws a share of the die's 338 windows in each run. The windows
   covered so far and their markers are in the DRC record (run D1).
 - At 8 lanes the split latency can reach 11 cycles. The block is built at 16.
