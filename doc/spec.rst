@@ -760,7 +760,7 @@ Structure
 * The scan chains take each clock gate's flops in one run (Scan chains below).
 
 Gate copies
-~~~~~~~~~~
+~~~~~~~~~~~
 
 A copy of each clock gate for each leaf cluster behind it lets the gate drive its flops
 directly, at the depth of a leaf buffer, so gated and ungated flops need no padding to

@@ -554,3 +554,23 @@ estimates.
      - 0 beyond a stock block's; every window holding an ECO cell now drawn
      - not measured
      - `e2_register_port_repair.rst <e2_register_port_repair.rst>`__
+   * - CI10
+     - commit 018fdd5
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running: pass, 30 minutes
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - not run
+     - as R6
+     - this table
+   * - D70 to D80
+     - releases 1.1.1 (D70 to D73) and 1.2.1 (D74 to D80), working build equal to the digests
+     - ``--only drc`` with seeds screened for the windows that the ECOs' rewired nets reach (``scripts/drc_windows.py --targets-from-eco``) and that no run had drawn; for 1.2.1 also T3's strap windows left
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's; all 42 and 30 windows of the ECOs' cells and rewired nets now drawn
+     - not measured
+     - `d70_eco_wiring_windows.rst <d70_eco_wiring_windows.rst>`__

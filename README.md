@@ -142,6 +142,7 @@ where they differ.
 | mutants, coverage on the patched RTL | at least 1.0's | 96.7% and 100%, 99.8% and 99.5% | R6 |
 | scan shift through every chain | passes | 16 chains, 27,509 flops (`CACHE_OFF`'s register in chain 7) | R6, own check |
 | a core reset after a write's acknowledge | no write performed twice | `reset_core`'s new resets pass; without the repair they fail, in sign-off's fault check too | R6, E2 |
+| DRC where the ECO changed the layout | no class beyond a stock block's | none, in all 42 windows that its 30 cells and 59 rewired nets reach | R6, D67 to D73 |
 
 Release 1.2.1, the 1.60 GHz grade with the register port's repair, against its own limits
 (`signoff/dsplane_fast.limits.toml`):
@@ -177,7 +178,7 @@ are release 1.2's, from T3 before the ECO.
 | planted faults: one more command after a register request; the register port's repair taken out | caught | the first by the directed run's register-write check, in sign-off's fault check and at all 33 periods of `make bench-sweep`; the second by `reset_core` in sign-off's fault check and by `make bench-reset-ack` | R6, B2, E2 |
 | equivalence of the final netlist with the patched copy's RTL | proven | equivalent (sign-off's check, and the project's own proof) | R6, CI |
 | scan shift through every chain, reset check | pass | 16 chains, 27,509 flops; RTL and netlist pass | R6, own checks |
-| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R6's 68 windows. Release 1.2's T3 also on R5's 68 and on 319 of 338 in 45 more draws, 91 of the 95 windows where the moved M5 straps meet a macro among them (the ECO's windows: record E2); clean (metal traced to the cells' pins) | R6, R5, D19 to D63 |
+| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0; no class beyond a stock block's on R6's 68 windows, and in all 30 windows that the ECO's cells and 21 rewired nets reach. Release 1.2's T3 also on R5's 68 and on 319 of 338 in 45 more draws; of the 95 windows where the moved M5 straps meet a macro, 92 drawn on T3 or on 1.2.1; clean (metal traced to the cells' pins) | R6, R5, D19 to D66, D74 to D80 |
 | hand-off views | each checked as the partition uses it | LEF, Liberty, netlist and SPEF pass | R6, view checks |
 | power, workload at TT | none | 236.0 mW (estimate, release 1.0: 207 mW) | R6 |
 | worst fanout | none set | 64 sinks on a signal net, 62 on a clock net | T3, `make worst-fanout` |
@@ -290,11 +291,11 @@ Also open, without a row:
 - **The grade's macro margin rests on an estimate.** Its flow repairs to SS views of
   the macros scaled from the kit's flop, which keep +15.8 ps into the macros (T3). The
   kit has no SS view of them.
-- **The grade's DRC at the moved straps:** 4 of the 95 windows where its M5 straps
-  meet a macro's pin channel or edge have not been through the deck: (9, 24), (11, 18),
-  (11, 24) and (11, 25), at split banks 5 and 7 and in the stencil table's channel. The
-  draw favours windows with signal wires, and from seed 200 to 259 only 2 of 60 draws
-  held a new one (records D19 and D33).
+- **The grade's DRC at the moved straps:** 3 of the 95 windows where its M5 straps
+  meet a macro's pin channel or edge have not been through the deck: (9, 24), (11, 18)
+  and (11, 24), at split banks 5 and 7 and in the stencil table's channel. The draw
+  favours windows with signal wires: from seed 200 to 259 only 2 of 60 draws held a new
+  one, and from 308 to 327 one of 20 (records D19, D33 and D70).
 - **Release 1.1's run list** has no run at a second `reg_clk` phase, because it holds
   the twelve runs that a bench may have. Release 1.0's list has one (record B2), and
   `make bench-sweep` runs both releases over 33 core periods.
