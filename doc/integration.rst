@@ -256,12 +256,11 @@ below). ``make views`` builds 1.1.1's views from the ECO database under
 ``make fast-check-views`` check each set as the partition uses it, and all three run in
 ``make signoff``. The ECO moves no pin and changes no port, so the 1.1.1 views drop into
 a partition built against 1.0's. Their timing differs from 1.0's at the register port,
-whose repair gates ``request`` and ``reg_ack``: in the view checks' flat timing,
-``reg_req`` asks up to 87.6 ps more setup and 57.2 ps less hold at SS (28.0 and 26.5 ps
-at FF), and ``reg_ack`` comes up to 42.4 ps later at its earliest at SS (20.0 ps at
-FF). Every other of the 10,304 port arcs differs by 4.2 ps at most at SS and 1.9 ps at
-FF (``pk_out_data[171]``, next to nets that the ECO rerouted). These are run R6's
-databases.
+because the repair gates ``request`` and ``reg_ack``. In the view checks' flat timing of
+run R6's databases, ``reg_req`` asks up to 87.6 ps more setup and 57.2 ps less hold at
+SS (28.0 and 26.5 ps at FF), and the earliest ``reg_ack`` comes up to 42.4 ps later at
+SS (20.0 ps at FF). Every other of the 10,304 port arcs differs by 4.2 ps at most at SS
+and 1.9 ps at FF (``pk_out_data[171]``, next to nets that the ECO rerouted).
 
 .. list-table::
    :header-rows: 1
