@@ -449,7 +449,7 @@ Known limits
   uncertainty (run R6). The block was timed alone, so the partition's flat timing with
   the block's netlist and SPEF is what confirms hold once the block is placed in it.
 - The sign-off DRC draws a share of the die's 338 windows in each run. The windows
-  covered so far and their markers are in the DRC record (run D1).
+  covered so far and their markers are in the DRC records (runs D1 and D70).
 - At 8 lanes the split latency can reach 11 cycles. The block is built at 16.
 - The 1.60 GHz grade's flow times its slow corner with SS views of the macros
   estimated from the kit's own flop (clock to output 1.55 and setup 1.57 times

@@ -564,13 +564,13 @@ estimates.
      - not run
      - as R6
      - this table
-   * - D70 to D80
-     - releases 1.1.1 (D70 to D73) and 1.2.1 (D74 to D80), working build equal to the digests
-     - ``--only drc`` with seeds screened for the windows that the ECOs' rewired nets reach (``scripts/drc_windows.py --targets-from-eco``) and that no run had drawn; for 1.2.1 also T3's strap windows left
+   * - D70 to D101
+     - releases 1.1.1 (D70 to D73, D81 to D101) and 1.2.1 (D74 to D80), working build equal to the digests
+     - ``--only drc`` with seeds screened for the windows that the ECOs' rewired nets reach (``scripts/drc_windows.py --targets-from-eco``) and that no run had drawn; for 1.2.1 also T3's strap windows left; D81 to D101 for the windows of 1.1.1's die left
      - not run
      - not run
      - not run
      - not run
-     - 0 beyond a stock block's; all 42 and 30 windows of the ECOs' cells and rewired nets now drawn
+     - 0 beyond a stock block's; all 42 and 30 windows of the ECOs' cells and rewired nets now drawn; 296 of 338 windows of 1.1.1's die
      - not measured
      - `d70_eco_wiring_windows.rst <d70_eco_wiring_windows.rst>`__

@@ -1,5 +1,5 @@
-D70 to D80: the windows of the ECOs' rewired nets
-=================================================
+D70 to D101: the windows of the ECOs' rewired nets, and release 1.1.1 over the die
+==================================================================================
 
 Record E2 put every DRC window that holds a cell of the register port's ECO through the
 deck, on releases 1.1.1 and 1.2.1, but did not list the windows that only the ECO's
@@ -124,8 +124,8 @@ too.
      - 0
      - 52,313 in 14 rules
 
-Seeds 312 and 314 to 327 of ``dsplane_fast`` held no target window left and were
-stopped at the screen.
+Seeds 312, 314 to 336 and 341 to 361 of ``dsplane_fast`` held no target window left
+and were stopped at the screen. Seeds 337 to 340 were stopped before their screen.
 
 Result
 ------
@@ -247,9 +247,9 @@ The grade's strap windows
 
 Records D19 to D63 drew 91 of the 95 windows where T3's core M5 straps meet a macro's
 pin channel or edge, on T3 itself. The ECO of release 1.2.1 changes no strap and none of
-these windows, so a draw of 1.2.1 serves for them too. Of the 20 seeds from 308 to 327,
-screened for them as well, one drew a new strap window: D79, (11, 25), at split bank
-7's pin channel and the edges of banks 6 and 7. The listing is as in record D33, with
+these windows, so a draw of 1.2.1 serves for them too. Of 50 seeds screened for them as
+well (308 to 336 and 341 to 361), one drew a new strap window: D79, (11, 25), at split
+bank 7's pin channel and the edges of banks 6 and 7. The listing is as in record D33, with
 the runs of this record added to its map:
 
 .. code-block:: text
@@ -268,6 +268,78 @@ the runs of this record added to its map:
 Three strap windows, (9, 24), (11, 18) and (11, 24), have still not been through the
 deck.
 
+Release 1.1.1 over the die
+--------------------------
+
+Outside the 42 windows of its ECO, release 1.1.1's layout is release 1.0's, so the draws
+of record D1 (R1 and D1 to D8, on release 1.0) count there. With them, R6 and D67 to
+D73, 265 of the 338 windows had been through the deck. D81 to D101 are draws of
+``dsplane_eco`` from seed 501 on, screened in the same way for the 73 windows left and
+kept when they held one. Most held one, but each added only one to three windows, since
+the windows left lie where there are few signal wires to draw them: the macro rows at
+the north and south ends and the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Seeds
+     - New windows
+     - Judged markers
+   * - D81 to D101
+     - 501 to 504, 506 to 508, 510 to 512, 516, 517, 519, 522 to 525, 528 to 530 and 532,
+       in that order
+     - 1 to 3 each, 31 in all
+     - 0 in each
+
+Every run passed. A run took 842 to 1,134 s, and its stock markers (49,124 to 54,282)
+fall in the rules above, ``GATE.S.1`` in 9 of the 21. The map counts record D1's map
+(``--earlier``), R6, D67 to D73 and D81 to D101:
+
+.. code-block:: text
+
+   python3 scripts/drc_windows.py --die 129.06 258.12 --windows 338 --window 10 \
+       --earlier R1-D8=runs/d1_drc_windows.rst R6=OUT_R6_ECO D67=OUT_402 ... D73=OUT_412 \
+       D81=OUT_501 ... D101=OUT_532
+
+   map, north at the top: # covered, . not covered
+   ####.....#..#
+   #######......
+   ###########.#
+   #############
+   #############
+   #############
+   #############
+   ###########..
+   ###########..
+   #############
+   ###########..
+   ###########..
+   ############.
+   ###########..
+   #############
+   #############
+   ############.
+   ############.
+   ###########.#
+   #############
+   #############
+   #############
+   #############
+   ###.###.#..##
+   ######..##.#.
+   ###.#....##.#
+   covered by at least one run: 296 of 338 windows (88%)
+
+Now 296 of the 338 windows (88%) have been through the deck on release 1.1.1's layout,
+or on release 1.0's where the two are the same. The 42 left are those marked ``.``.
+
+At 23:21 the disk filled, because the driver had left the folders of stopped runs
+(about 830 MB each) behind. The kept run of seed 519 and every run then starting
+failed. Their folders were deleted, seed 519 was drawn again (D93), and the driver now
+deletes the folder of a run that it stops. Seeds 505, 509, 513 to 515, 518, 520, 521,
+526, 527, 531 and 533 held no window left and were stopped.
+
 What failed or went unchecked
 -----------------------------
 
@@ -279,3 +351,5 @@ What failed or went unchecked
   a target.
 - The stock markers inside the target windows were not compared with those of the same
   windows on the start layouts.
+- 42 windows of release 1.1.1's die and 3 of the grade's strap windows have still not
+  been through the deck.

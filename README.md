@@ -142,7 +142,7 @@ where they differ.
 | mutants, coverage on the patched RTL | at least 1.0's | 96.7% and 100%, 99.8% and 99.5% | R6 |
 | scan shift through every chain | passes | 16 chains, 27,509 flops (`CACHE_OFF`'s register in chain 7) | R6, own check |
 | a core reset after a write's acknowledge | no write performed twice | `reset_core`'s new resets pass; without the repair they fail, in sign-off's fault check too | R6, E2 |
-| DRC where the ECO changed the layout | no class beyond a stock block's | none, in all 42 windows that its 30 cells and 59 rewired nets reach | R6, D67 to D73 |
+| DRC where the ECO changed the layout, and over the die | no class beyond a stock block's | none, in all 42 windows that its 30 cells and 59 rewired nets reach, and in 296 of the die's 338 windows (88%, release 1.0's draws counted outside the ECO's windows) | R6, D1, D67 to D101 |
 
 Release 1.2.1, the 1.60 GHz grade with the register port's repair, against its own limits
 (`signoff/dsplane_fast.limits.toml`):
@@ -295,7 +295,7 @@ Also open, without a row:
   meet a macro's pin channel or edge have not been through the deck: (9, 24), (11, 18)
   and (11, 24), at split banks 5 and 7 and in the stencil table's channel. The draw
   favours windows with signal wires: from seed 200 to 259 only 2 of 60 draws held a new
-  one, and from 308 to 327 one of 20 (records D19, D33 and D70).
+  one, and from 308 to 361 one of 50 (records D19, D33 and D70).
 - **Release 1.1's run list** has no run at a second `reg_clk` phase, because it holds
   the twelve runs that a bench may have. Release 1.0's list has one (record B2), and
   `make bench-sweep` runs both releases over 33 core periods.
@@ -310,9 +310,11 @@ Also open, without a row:
   and every register that it reaches is cleared or rewritten on that edge, so no port
   can show it after a reset of legal length.
 - **DRC windows:** the deck runs on the windows that the sign-off command draws, 68 of
-  the die's 338 in each run. Nine draws of the release layout covered 237 of them (70%), with
-  no marker outside the rules that stock blocks break too (record D1). The 101 left lie
-  mostly over the macro rows, which carry few signal wires and are seldom drawn.
+  the die's 338 in each run. Nine draws of release 1.0 covered 237 of them (70%), with
+  no marker outside the rules that stock blocks break too (record D1). With 29 more
+  draws of release 1.1.1, whose layout is 1.0's outside the ECO's windows, 296 (88%)
+  have been covered (record D70). The 42 left lie over the macro rows at the north and
+  south ends and along the east edge, which carry few signal wires and are seldom drawn.
 - **Port-input hold buffers:** hold repair adds 2,666 buffers at port inputs and other
   D pins, whose minimum input delay is 0 against the registers' mean clock (record C1).
 - **IR share:** the static drop is 2.30% of VDD (1.37% of VSS) against 3% per rail
