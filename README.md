@@ -338,7 +338,7 @@ relies on them.
 | 1.0.1 | d1678aa | 8f6ea4e | R1 (`--release`), S10, D1 to D8 | R1: SIGNOFF PASS under the release bars, own and view checks pass |
 | 1.1 | 1162168 | 0cac42a | E1 (`--record`), R2 (`--release`) | R2: SIGNOFF PASS under the release bars on both configurations, own and view checks pass on both |
 | 1.2 | d493f23 | 5bff782 | T3, F3 (`--record`), R4, R4b and R5 (`--release`), D19 to D63 | R5, on 993e97b: SIGNOFF PASS on 1.0, 1.1 and 1.2 in one run, own and view checks and the macro estimate pass on all three, digests match. R4 (figures first given in 2b92ab8): the same on 1.0 and 1.1, the grade's sign-off killed for memory; R4b: SIGNOFF PASS on the grade |
-| 1.1.1 and 1.2.1 | 531e3b3 | 09b34de | E2, R6 (`--release`) | R6: SIGNOFF PASS on 1.0, 1.1.1 and 1.2.1 in one run, own and view checks and the macro estimate pass on all three, digests match |
+| 1.1.1 and 1.2.1 | 531e3b3 | a1d321b | E2, R6 (`--release`), D64 to D101 | R6: SIGNOFF PASS on 1.0, 1.1.1 and 1.2.1 in one run, own and view checks and the macro estimate pass on all three, digests match |
 
 Release 1.0.1 changes no RTL, constraint or layout script. It derives the skew budget
 from the planned tree (own clock check), doubles the sign-off command's time-outs for
