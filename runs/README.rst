@@ -564,6 +564,16 @@ estimates.
      - not run
      - as R6
      - this table
+   * - CI11
+     - commit a330739
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running: pass, 29 minutes
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - not run
+     - as R6
+     - this table
    * - D70 to D101
      - releases 1.1.1 (D70 to D73, D81 to D101) and 1.2.1 (D74 to D80), working build equal to the digests
      - ``--only drc`` with seeds screened for the windows that the ECOs' rewired nets reach (``scripts/drc_windows.py --targets-from-eco``) and that no run had drawn; for 1.2.1 also T3's strap windows left; D81 to D101 for the windows of 1.1.1's die left
